@@ -97,12 +97,17 @@ def corridor_order(members, chains, corridor):
         for k in sorted(range(len(lanes)), key=lambda k: shares[k] - owed[k])[:max(0, spare)]:
             shares[k] += 1
         while sum(shares) > len(row):
-            k = max(range(len(lanes)), key=lambda k: shares[k] - owed[k])
+            k = max((k for k in range(len(lanes)) if shares[k] > 0), key=lambda k: shares[k] - owed[k])
             shares[k] -= 1
         start = 0
         for (chain, way), share in zip(lanes, shares):
             chain[way].extend(row[start:start + share])
             start += share
+
+    # A negative share would deal one flop to two lanes
+    dealt_flops = [id(f) for chain in chains for way in ("out", "back") for f in chain[way]]
+    if len(dealt_flops) != len(set(dealt_flops)) or len(dealt_flops) != len(members):
+        sys.exit("scan order: the corridor dealt a flop twice or left one out")
 
     for chain in chains:
         back = chain["back"][::-1]

@@ -8,9 +8,13 @@ Writes the MD5 of the files' names and contents, and of the words after
 '--' (settings such as LANES=4), into STAMP, and leaves STAMP untouched
 when the sum is unchanged. A make target that depends on STAMP is then
 rebuilt when its inputs change, whatever their dates.
+
+Names under the build folder ($BUILD) are summed as if it were 'build',
+so that a copy of a build in another folder keeps its stamps.
 """
 
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -29,12 +33,17 @@ def main(arguments):
     if not files:
         sys.exit(f"{stamp}: no input files")
 
+    build = os.environ.get("BUILD", "build").rstrip("/")
+
     digest = hashlib.md5()
     for name in files:
         path = Path(name)
         if not path.is_file():
             sys.exit(f"{stamp}: input {name} is missing")
-        digest.update(name.encode() + b"\0")
+        key = name
+        if build and (name == build or name.startswith(build + "/")):
+            key = "build" + name[len(build):]
+        digest.update(key.encode() + b"\0")
         digest.update(path.read_bytes())
         digest.update(b"\0")
     for word in words:
