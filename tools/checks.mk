@@ -2,7 +2,7 @@
 # checks.mk    Scan shift and four-state reset simulations
 # ============================================================================
 
-.PHONY: scan-sim-slice scan-sim-top xcheck-slice xcheck-top check-own-faults
+.PHONY: scan-sim-slice scan-sim-top xcheck-slice xcheck-top check-own-faults check-own-faults-top
 
 XCHECK_SEED ?= 1
 CHECK_DIR    = $(BUILD)/checks
@@ -19,8 +19,9 @@ MACRO_MODELS    = tb/models/psb_sim_pkg.sv tb/models/fakeregfile_128x64.v tb/mod
 RTL_MODELS      = $(MACRO_MODELS) tb/models/icg_asap7.v
 SIM_COPY        = sed -E -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g'
 
-SIM_NETLIST = $(POPPY) sim -nospecify --timescale 1ns/1ps
-SIM_RTL     = $(POPPY) sim --timescale 1ns/1ps
+SIM_THREADS ?= 2
+SIM_NETLIST  = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_RTL      = $(POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 CHECK_SLICE_RTL = $(LIB_RTL) $(sort $(wildcard rtl/slice/*.sv))
 CHECK_TOP_RTL   = $(CHECK_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
@@ -35,14 +36,25 @@ define top_netlist_copy
 	$(SIM_COPY) -e 's/psb_slice #\(\.LANES\([^)]*\)\)/psb_slice/' $(1) > $(2)
 endef
 
+# Latest netlist of a level, from the stages listed in flow order
+# $(call latest_netlist,LEVEL,STAGES)
+latest_netlist = $(lastword $(wildcard $(foreach stage,$(2),$(BUILD)/$(1)/$(stage).v)))
+
+SLICE_LAYOUT_NETLISTS = 8_scan_stitch 9_dplace 10_cts 11_groute 12_route 13_fill final
+TOP_LAYOUT_NETLISTS   = 8_scan_stitch 9_dplace 10_cts_top 11_groute_top 12_route_top 13_fill_top final
+
 # ============================================================================
 # Scan shift through every chain
 # ============================================================================
 
 SCAN_SLICE_NETLIST ?= $(BUILD)/psb_slice/8_scan_stitch.v
 SCAN_SLICE_CHAINS  ?= $(BUILD)/psb_slice/chains.json
-SCAN_TOP_NETLIST   ?= $(BUILD)/kiskadee_psb/8_scan_stitch.v
 SCAN_TOP_CHAINS    ?= $(BUILD)/kiskadee_psb/chains.json
+
+# The top runs on the latest stitched netlist of each level unless these
+# name others, such as both final netlists at sign-off.
+SCAN_TOP_NETLIST       ?= $(call latest_netlist,kiskadee_psb,$(TOP_LAYOUT_NETLISTS))
+SCAN_TOP_SLICE_NETLIST ?= $(call latest_netlist,psb_slice,$(SLICE_LAYOUT_NETLISTS))
 
 SCAN_SLICE_WORDS = --shift-clock clk --hold scan_en=1 --hold rst_n=1 --hold mbist_start=0
 SCAN_TOP_WORDS   = --shift-clock scan_clk --hold scan_mode=1 --hold scan_en=1 --hold rst_n=1 \
@@ -51,6 +63,10 @@ SCAN_TOP_WORDS   = --shift-clock scan_clk --hold scan_mode=1 --hold scan_en=1 --
 
 # $(call scan_sim,TOP,DIR,NETLIST,CHAINS,GENERATOR WORDS,BLOCK NETLIST)
 define scan_sim
+	$(if $(strip $(3)),,$(error $(1) scan shift: no stitched netlist in $(BUILD)/$(1)))
+	@for file in $(3) $(4) $(6); do \
+	    [ -s $$file ] || { echo "$(1) scan shift: $$file is missing"; exit 1; }; done
+	@echo "$(1) scan shift: $(3)$(if $(6), with $(6))"
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	$(SIM_COPY) $(3) > $(2)/netlist.v
@@ -60,7 +76,8 @@ define scan_sim
 	    tb/scan/scan_chain_check.sv $(2)/scan_tb.sv > $(2)/files.f
 	@start=$$(date +%s); \
 	$(SIM_NETLIST) -f $(2)/files.f --top scan_tb --seed 1 > $(2)/sim.log 2>&1; status=$$?; \
-	grep -E '^(chain [0-9]+:|SCAN |ERROR)' $(2)/sim.log | head -40; \
+	grep -E '^ERROR' $(2)/sim.log | head -30; \
+	grep -E '^(chain [0-9]+:|SCAN )' $(2)/sim.log; \
 	echo "$(1) scan shift: simulator exit $$status in $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(2)/sim.log
 endef
@@ -68,8 +85,10 @@ endef
 scan-sim-slice: $(BUILD)/psb_slice/8_scan_stitch.odb
 	$(call scan_sim,psb_slice,$(CHECK_DIR)/psb_slice/scan,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_CHAINS),$(SCAN_SLICE_WORDS))
 
-scan-sim-top: $(BUILD)/kiskadee_psb/8_scan_stitch.odb $(BUILD)/psb_slice/8_scan_stitch.odb
-	$(call scan_sim,kiskadee_psb,$(CHECK_DIR)/kiskadee_psb/scan,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_TOP_WORDS),$(SCAN_SLICE_NETLIST))
+# The top's target builds nothing, so that it can run on any pair of
+# stitched netlists. place-top and the slice's layout make the defaults.
+scan-sim-top:
+	$(call scan_sim,kiskadee_psb,$(CHECK_DIR)/kiskadee_psb/scan,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_TOP_WORDS),$(SCAN_TOP_SLICE_NETLIST))
 
 # ============================================================================
 # Four-state reset check
@@ -132,8 +151,12 @@ endef
 xcheck-slice: $(BUILD)/psb_slice/synth.v
 	$(call xcheck_level,psb_slice,$(CHECK_DIR)/psb_slice/xcheck,$(CHECK_SLICE_RTL),$(BUILD)/psb_slice/synth.v)
 
-xcheck-top: $(BUILD)/kiskadee_psb/synth.v $(BUILD)/psb_slice/synth.v
-	$(call xcheck_level,kiskadee_psb,$(CHECK_DIR)/kiskadee_psb/xcheck,$(CHECK_TOP_RTL),$(BUILD)/kiskadee_psb/synth.v,$(BUILD)/psb_slice/synth.v)
+# Both netlists can be layout netlists, such as the final ones at sign-off
+XCHECK_TOP_NETLIST       ?= $(BUILD)/kiskadee_psb/synth.v
+XCHECK_TOP_SLICE_NETLIST ?= $(BUILD)/psb_slice/synth.v
+
+xcheck-top: $(XCHECK_TOP_NETLIST) $(XCHECK_TOP_SLICE_NETLIST)
+	$(call xcheck_level,kiskadee_psb,$(CHECK_DIR)/kiskadee_psb/xcheck,$(CHECK_TOP_RTL),$(XCHECK_TOP_NETLIST),$(XCHECK_TOP_SLICE_NETLIST))
 
 # ============================================================================
 # Fault cases of both checks
@@ -142,10 +165,11 @@ xcheck-top: $(BUILD)/kiskadee_psb/synth.v $(BUILD)/psb_slice/synth.v
 # Every case must fail its check, and its log must hold the line that the
 # case's expect file gives, so that a case which cannot run is not taken
 # for a caught fault.
-FAULT_DIR   = $(CHECK_DIR)/faults
-SCAN_CASES  = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/scan_*/edit.json))))
-SLICE_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/xcheck_slice_*/rtl.patch))))
-TOP_CASES   = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/xcheck_top_*/rtl.patch))))
+FAULT_DIR      = $(CHECK_DIR)/faults
+SCAN_CASES     = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/scan_*/edit.json))))
+SLICE_CASES    = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/xcheck_slice_*/rtl.patch))))
+TOP_CASES      = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/xcheck_top_*/rtl.patch))))
+SCAN_TOP_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/scan_top_*/netlist_edit.json))))
 
 define newline
 
@@ -181,6 +205,10 @@ endef
 fault-scan-%: $(BUILD)/psb_slice/8_scan_stitch.odb
 	$(call scan_sim,psb_slice,$(FAULT_DIR)/$*/scan,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_CHAINS),$(SCAN_SLICE_WORDS) --edit tests/cases/$*/edit.json)
 
+fault-scan-top-%:
+	$(call scan_sim,kiskadee_psb,$(FAULT_DIR)/$*/scan,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_TOP_WORDS) \
+	    --netlist-edit tests/cases/$*/netlist_edit.json,$(SCAN_TOP_SLICE_NETLIST))
+
 fault-xcheck-slice-%:
 	$(call patched_level,$*,psb_slice,$(CHECK_SLICE_RTL))
 	$(call xcheck_level,psb_slice,$(FAULT_DIR)/$*/xcheck,$(patsubst rtl/%,$(FAULT_DIR)/$*/rtl/%,$(CHECK_SLICE_RTL)),$(FAULT_DIR)/$*/synth.v)
@@ -194,6 +222,12 @@ check-own-faults: $(BUILD)/psb_slice/8_scan_stitch.odb $(BUILD)/psb_slice/synth.
 	$(foreach case,$(SCAN_CASES),$(call expect_failure,$(case),fault-scan-$(case))$(newline))
 	$(foreach case,$(SLICE_CASES),$(call expect_failure,$(case),fault-xcheck-slice-$(case))$(newline))
 	$(foreach case,$(TOP_CASES),$(call expect_failure,$(case),fault-xcheck-top-$(case))$(newline))
+
+# The top's cases need its stitched netlist, which the landing checks do not
+# build, so they run apart.
+check-own-faults-top:
+	@if [ -z "$(SCAN_TOP_CASES)" ]; then echo "check-own-faults-top: cases missing"; exit 1; fi
+	$(foreach case,$(SCAN_TOP_CASES),$(call expect_failure,$(case),fault-scan-top-$(case))$(newline))
 
 # ----------------------------------------------------------------------------
 # Top-level testbench in the four-state simulator (tb/tb.mk)
