@@ -132,7 +132,7 @@ STAGE_SECTIONS_11_groute_top := "Timing corners" "Clock tree" "Global route" "Ro
 STAGE_SECTIONS_12_route_top  := "Timing corners" "Clock tree" "Detailed route" "Routing layers"
 STAGE_SECTIONS_13_fill_top   := "Timing corners" "Clock tree" Fill "Routing layers"
 STAGE_TOOLS_10_cts_top       := flow/corners.tcl flow/corners_top.tcl
-STAGE_TOOLS_11_groute_top    := flow/corners.tcl flow/corners_top.tcl
+STAGE_TOOLS_11_groute_top    := flow/corners.tcl flow/corners_top.tcl $(ROUTER_SETTINGS)
 STAGE_TOOLS_12_route_top     := flow/corners.tcl flow/corners_top.tcl
 STAGE_TOOLS_13_fill_top      := flow/corners.tcl flow/corners_top.tcl
 

@@ -15,6 +15,10 @@ EQCHECK ?= eqcheck
 # Place and route command used by the layout stages
 PNR ?= $(LAYPNR)
 
+# Settings of the router's own that the top's routing stages source
+ROUTER_SETTINGS := tools/route_settings.tcl
+export ROUTER_SETTINGS
+
 STAMP = $(PYTHON) scripts/content_stamp.py
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 
