@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import functools
 import json
 import math
 import pathlib
@@ -153,9 +154,17 @@ def plan_top(values, facts, level_dir):
     gap = number(values, "leg_gap")
     leg_w = snap_up(number(values, "west_leg_width"), site_w)
     x0 = y0 = margin
-    slice_x0 = snap_up(x0 + leg_w + gap, site_w)
+
+    # The slices' pins lie on the slice's own tracks, so each slice stands
+    # on a step common to the sites and the tracks of its pin layers. Off
+    # that step the router finds no access to the pins (DRT-0073).
+    nanometres = [round(site_w * 1000)] + [round(facts["track_pitch"][layer] * 1000)
+                                           for layer in settings.tcl_list(values["pin_layers_vertical"])]
+    block_step = functools.reduce(math.lcm, nanometres) / 1000.0
+    slice_x0 = snap_up(x0 + leg_w + gap, block_step)
+    slice_pitch = snap_up(slice_w + channel, block_step)
     slice_y = y0 + spine
-    east = snap_up(slice_x0 + 4 * slice_w + 3 * channel + gap - x0, site_w)
+    east = snap_up(slice_x0 + 3 * slice_pitch + slice_w + gap - x0, site_w)
     south_h = snap_up(spine + slice_h + gap, row_h)
 
     # West leg: tall enough for the fill and drain pins on its notch edge
@@ -181,7 +190,7 @@ def plan_top(values, facts, level_dir):
 
     placed = []
     for k, block in enumerate(blocks):
-        x = slice_x0 + k * snap_up(slice_w + channel, site_w)
+        x = slice_x0 + k * slice_pitch
         placed.append(dict(block, x=round(x, 4), y=round(slice_y, 4), orient="R0", facing="south",
                            bank=-1, index=k))
 
