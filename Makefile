@@ -16,6 +16,7 @@ all: gds-slice views-slice dplace-top check-slice check-top
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/checks_final.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk

@@ -249,3 +249,16 @@ set route_known_misses   {}
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                           FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# SLVT share of the standard cells, in the top and in the whole design
+set own_slvt_max               0.25
+# Placed instances of the whole design without fill, as planned
+set own_instances_target       130000
+# Hold repair after the top's tree adds 10,000 to 15,000 cells (run R07), up to 12% of the whole
+set own_instances_tolerance    0.15
+# Latency at any clock pin in ps, 10% over the 600 ps core tree that hold repair was sized for (run R07)
+set own_clock_latency_max      660

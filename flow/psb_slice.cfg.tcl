@@ -185,3 +185,16 @@ set route_setup_floor    -20
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                           FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Synthesized cells and macros over the final core, as the outline was sized at RTL freeze
+set own_utilization_target     0.53
+# The core rounds to sites and pin tracks by under half a point, and 2 points is about 2 um of width
+set own_utilization_tolerance  0.02
+# SLVT share of the standard cells, the limit that synthesis also holds
+set own_slvt_max               0.25
+# Latency at any clock pin in ps, held near the present 234 ps at SS, to which the top is balanced
+set own_clock_latency_max      250
