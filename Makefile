@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks_final.mk
+include flow/ir.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk

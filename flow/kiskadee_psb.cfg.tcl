@@ -80,6 +80,11 @@ set strap_m9         {width 2.0 spacing 1.0 pitch 6.0 offset 0.5}
 set cut_pitch_m6_m7  0.078
 set cut_pitch_m8_m9  0.114
 
+# Bump pads are 20 um square and keep 30 um apart. A pad then spans the
+# whole width of at least three M9 straps of its own net wherever it lands,
+# because the 18 um left after one strap width holds three 6 um pitches.
+set bump_pad         20.0
+
 # The kit gives M8 and M9 no resistance; these are the extraction rules' values.
 set extra_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 

@@ -2,7 +2,7 @@
 # kiskadee_psb.toml    Top level sign-off configuration
 # ============================================================================
 
-include  = "signoff/kiskadee_psb.limits.toml"
+include  = ["signoff/kiskadee_psb.limits.toml", "signoff/kiskadee_psb.bumps.toml"]
 design   = "designs/kiskadee_psb.json"
 patience = 4
 
@@ -88,7 +88,8 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # ----------------------------------------------------------------------------
 
 # The workload run's sustained window: every lane updating, fill and drain
-# at the full link rate
+# at the full link rate. The supplies are fed at the bumps, and the feed
+# points join this table from the generated signoff/kiskadee_psb.bumps.toml.
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
