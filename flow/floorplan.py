@@ -22,10 +22,6 @@ FACING = {
     ("south", "south"): "R0", ("south", "north"): "MX",
     ("north", "north"): "R0", ("north", "south"): "MX",
 }
-TURNED = {
-    ("west", "south"): "R90", ("west", "north"): "R270",
-    ("east", "south"): "R270", ("east", "north"): "R90",
-}
 
 
 def snap_up(value, step):
@@ -172,11 +168,11 @@ def plan_top(values, facts, level_dir):
     pins_per_um = sum(1.0 / (facts["track_pitch"][layer] * int(values["pin_min_tracks"]))
                       for layer in settings.tcl_list(values["pin_layers_horizontal"]))
     leg_from_pins = notch_pins / pins_per_um / number(values, "pin_fill_max") + 2.0
-    fifo_h = max((m["width"] for m in fifos), default=0.0)
-    pair_gap = number(values, "fifo_pair_gap")
-    pair_pitch = 2 * snap_up(fifo_h, y_step) + pair_gap
-    pairs = math.ceil(len(fifos) / len(settings.tcl_list(values["fifo_order"])) / 2)
-    leg_from_fifos = pairs * pair_pitch + 2 * gap
+    fifo_w = min((min(m["width"], m["height"]) for m in fifos), default=0.0)
+    fifo_h = max((max(m["width"], m["height"]) for m in fifos), default=0.0)
+    fifo_pitch = snap_up(fifo_h + number(values, "fifo_stack_gap"), y_step)
+    fifo_rows = math.ceil(len(fifos) / len(settings.tcl_list(values["fifo_order"])) / 2)
+    leg_from_fifos = (fifo_rows - 1) * fifo_pitch + fifo_h + 2 * gap
     leg_h = snap_up(max(number(values, "west_leg_height"), leg_from_pins, leg_from_fifos), row_h)
     top_y = south_h + leg_h
 
@@ -194,23 +190,29 @@ def plan_top(values, facts, level_dir):
         placed.append(dict(block, x=round(x, 4), y=round(slice_y, 4), orient="R0", facing="south",
                            bank=-1, index=k))
 
-    # FIFO macros lie on their side in columns along the notch edge, in
-    # back-to-back pairs whose pins face the rows between the pairs.
-    fifo_w = max(m["height"] for m in fifos)
+    # Each FIFO stands in two upright columns along the notch edge, with its
+    # logic between them. Both columns face the logic, because the macros'
+    # M4 pins are only reached along their own tracks on an upright edge.
+    logic_w = number(values, "fifo_logic_width")
     column_gap = number(values, "fifo_column_gap")
     groups = {}
     for macro in fifos:
         groups.setdefault(macro["name"].split(".")[0], []).append(macro)
     order = settings.tcl_list(values["fifo_order"])
-    for column, group in enumerate(order):
-        x = snap_down(x0 + leg_w - gap - (column + 1) * fifo_w - column * column_gap, y_step)
+    edge = x0 + leg_w - gap
+    bottom = snap_up(y0 + south_h + gap, y_step)
+    for group in order:
+        east_x = snap_down(edge - fifo_w, site_w)
+        west_x = snap_down(east_x - logic_w - fifo_w, site_w)
         for n, macro in enumerate(sorted(groups.pop(group), key=lambda m: m["name"])):
-            pair, upper = divmod(n, 2)
-            bottom = snap_up(y0 + south_h + gap + pair_gap / 2 + pair * pair_pitch, y_step)
-            y = bottom + (snap_up(fifo_h, y_step) if upper else 0.0)
-            facing = "north" if upper else "south"
-            placed.append(dict(macro, x=round(x, 4), y=round(y, 4), orient=TURNED[(macro["pin_side"], facing)],
+            column, row = divmod(n, fifo_rows)
+            x, facing = (west_x, "east") if column == 0 else (east_x, "west")
+            y = bottom + row * fifo_pitch
+            placed.append(dict(macro, x=round(x, 4), y=round(y, 4), orient=FACING[(macro["pin_side"], facing)],
                                facing=facing, bank=-1, index=n, width=fifo_w, height=fifo_h))
+        edge = west_x - column_gap
+    if edge < x0:
+        raise SystemExit("floorplan: the FIFO columns do not fit in the west leg")
     if groups:
         raise SystemExit(f"floorplan: no column for {sorted(groups)}")
 

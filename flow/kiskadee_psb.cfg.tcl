@@ -23,9 +23,11 @@ set leg_gap            2.16
 set west_leg_width     100.0
 set west_leg_height    100.0
 
-# FIFO columns along the notch edge, nearest first
+# FIFOs along the notch edge, nearest first. Each is two upright columns
+# of four macros that face its logic between them.
 set fifo_order         {u_fill_fifo u_drain_fifo}
-set fifo_pair_gap      10.8
+set fifo_stack_gap     1.08
+set fifo_logic_width   19.44
 set fifo_column_gap    4.32
 set macro_halo         {1.08 1.08}
 
@@ -38,6 +40,11 @@ set pin_layers_vertical    {M3 M5}
 set pin_min_tracks         2
 set pin_fill_max           0.85
 set notch_port_pattern     {^(fill_|drain_|noc_)}
+
+# The router counts the die's notch as an obstruction, so a pin that touches
+# the notch edge breaks the end-of-line rules (0.048 um keep-out and 0.025 um
+# spacing on M4). Pins there keep two M4 pitches clear of the edge.
+set pin_notch_inset        0.096
 set slice_update_bits      256
 
 # ----------------------------------------------------------------------------

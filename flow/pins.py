@@ -64,6 +64,7 @@ class Edge:
         self.min_tracks = min_tracks
         self.used = {layer: set() for layer in layers}
         self.die = die
+        self.inset = 0.0
 
     def take(self, layer, position, lo, hi):
         start, step, count = self.tracks[layer]
@@ -81,7 +82,7 @@ class Edge:
     def point(self, value):
         """Centre of a pin shape that starts on the edge and reaches inward."""
         x0, y0, x1, y1 = self.die
-        inward = PIN_LENGTH / 2
+        inward = self.inset + PIN_LENGTH / 2
         return {"south": (value, y0 + inward), "north": (value, y1 - inward),
                 "west": (x0 + inward, value), "east": (x1 - inward, value)}[self.side]
 
@@ -169,6 +170,7 @@ def place_top(values, plan, die, tracks, ports):
     west = Edge("west", layers_h, tracks, min_tracks, die)
     notch = Edge("east", layers_h, tracks, min_tracks, die)
     notch.die = [die[0], die[1], plan["notch_edge"][0], die[3]]
+    notch.inset = float(values["pin_notch_inset"])
     places = []
     remaining = set(ports)
 

@@ -190,16 +190,19 @@ def inside_polygon(x, y, points):
     return inside
 
 
-def edge_of(box, die):
+def edge_of(box, die, notch_inset=0.0):
     """Name of the die edge that a pin's shape touches: south, north, west,
-    east, or notch for an inner edge of an L outline."""
+    east, or notch for an inner edge of an L outline, which pins may keep
+    clear of by notch_inset."""
     x0, y0, x1, y1 = box
     xs = [p[0] for p in die]
     ys = [p[1] for p in die]
     for (xa, ya), (xb, yb) in zip(die, die[1:] + die[:1]):
-        if xa == xb and (abs(x0 - xa) < 1e-3 or abs(x1 - xa) < 1e-3) and min(ya, yb) <= y0 and y1 <= max(ya, yb):
+        inner = xa not in (min(xs), max(xs)) if xa == xb else ya not in (min(ys), max(ys))
+        reach = notch_inset + 1e-3 if inner else 1e-3
+        if xa == xb and (abs(x0 - xa) < reach or abs(x1 - xa) < reach) and min(ya, yb) <= y0 and y1 <= max(ya, yb):
             return "west" if xa == min(xs) else "east" if xa == max(xs) else "notch"
-        if ya == yb and (abs(y0 - ya) < 1e-3 or abs(y1 - ya) < 1e-3) and min(xa, xb) <= x0 and x1 <= max(xa, xb):
+        if ya == yb and (abs(y0 - ya) < reach or abs(y1 - ya) < reach) and min(xa, xb) <= x0 and x1 <= max(xa, xb):
             return "south" if ya == min(ys) else "north" if ya == max(ys) else "notch"
     return "inside"
 
@@ -269,7 +272,7 @@ def check_pins(report, values, plan, design):
         if pin["place"] is None:
             unplaced.append(name)
             continue
-        edge = edge_of(pin["box"], design["die"])
+        edge = edge_of(pin["box"], design["die"], float(values.get("pin_notch_inset", "0")))
         for rule in sides:
             pattern, side = rule.split()
             if re.match(pattern, name):
