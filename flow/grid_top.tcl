@@ -24,9 +24,9 @@ strap slices M7 $strap_m7
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# FIFO macros lie on their side, so their M4 supply bars stand upright and
-# M6 straps cross them.
+# FIFO macros stand upright, so their M4 supply bars lie across them and M5
+# straps over each macro take them up to the M6 straps.
 define_pdn_grid -name fifos -macro -cells $macro_masters -voltage_domains CORE -halo 0
-strap fifos M6 $fifo_strap_m6
-add_pdn_connect -grid fifos -layers {M4 M6}
-add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+strap fifos M5 $fifo_strap_m5
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
