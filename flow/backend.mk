@@ -10,7 +10,7 @@ VIEW_CORNERS   := SS TT FF
 # Stages after placement
 # ----------------------------------------------------------------------------
 
-BACKEND_STAGES := 10_cts 11_groute 12_route 13_fill
+BACKEND_STAGES := 10_cts 11_groute 13_fill
 
 PREVIOUS_10_cts    := 9_dplace
 PREVIOUS_11_groute := 10_cts
@@ -19,14 +19,44 @@ PREVIOUS_13_fill   := 12_route
 
 STAGE_SECTIONS_10_cts    := Floorplan "Timing corners" "Clock tree" "Routing layers"
 STAGE_SECTIONS_11_groute := "Timing corners" "Clock tree" "Global route" "Routing layers"
-STAGE_SECTIONS_12_route  := "Timing corners" "Clock tree" "Detailed route" "Routing layers"
+STAGE_SECTIONS_12_route  := "Timing corners" "Clock tree" "Detailed route" ECO "Routing layers"
 STAGE_SECTIONS_13_fill   := "Timing corners" "Clock tree" Fill "Routing layers"
 STAGE_TOOLS_10_cts       := flow/corners.tcl
 STAGE_TOOLS_11_groute    := flow/corners.tcl
-STAGE_TOOLS_12_route     := flow/corners.tcl
+STAGE_TOOLS_12_route     := flow/corners.tcl flow/eco.tcl
 STAGE_TOOLS_13_fill      := flow/corners.tcl
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call layout_stage,psb_slice,$(stage),$(SLICE_DIR)/$(PREVIOUS_$(stage)).odb,$(SLICE_SDC),)))
+
+# ----------------------------------------------------------------------------
+# Detailed route and hold ECO
+# ----------------------------------------------------------------------------
+
+# $(call slice_step,NAME,SCRIPT)
+define slice_step
+	@echo "layout: psb_slice $(1)"
+	@start=$$(date +%s); \
+	LEVEL=psb_slice LEVEL_DIR=$(SLICE_DIR) BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(SLICE_SDC) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(2) \
+	    > $(SLICE_DIR)/logs/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(SLICE_DIR)/logs/$(1).log; echo "layout: psb_slice $(1) failed"; exit 1; }; \
+	echo "layout: psb_slice $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# The hold ECO runs in the route stage's recipe, on the database that detailed
+# route has just written, and leaves its result under the stage's own name,
+# which fill reads.
+$(SLICE_DIR)/12_route.stamp: $(SLICE_DIR)/11_groute.odb FORCE
+	@mkdir -p $(SLICE_DIR)/logs
+	@$(PYTHON) flow/settings.py sections flow/psb_slice.cfg.tcl $(STAGE_SECTIONS_12_route) \
+	    > $(SLICE_DIR)/12_route.settings
+	@$(STAMP) $@ $(SLICE_DIR)/11_groute.odb $(SLICE_SDC) $(SLICE_DIR)/12_route.settings flow/route.tcl \
+	    $(FLOW_COMMON) $(STAGE_TOOLS_12_route) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(SLICE_DIR)/12_route.odb: $(SLICE_DIR)/12_route.stamp
+	$(call slice_step,12_route,flow/route.tcl)
+	$(call slice_step,12_eco,flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Final database and parasitics

@@ -176,6 +176,16 @@ set route_iterations     64
 set route_setup_floor    -20
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold margin of the ECO on the routed slice, in ps. The ECO's own timing at
+# FF reads up to 2.7 ps above sign-off's on the input ports, and flat timing
+# at the top reads hold inside a block up to 6 ps worse than the block alone.
+# The rest covers the new cells' own wires.
+set eco_hold_margin      12
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -4,15 +4,15 @@ psb_slice,bench_lanes,8
 psb_slice,bench_rows_per_kcycle,1000
 psb_slice,bench_virus_end_ns,3602
 psb_slice,bench_virus_start_ns,1102
-psb_slice,cell_area_um2,2727.96
+psb_slice,cell_area_um2,2730.73
 psb_slice,core_area_um2,8181.09
 psb_slice,die_area_um2,8396.99
 psb_slice,excepted_endpoints,0
 psb_slice,exceptions,2
-psb_slice,hold_slack_ns,0.008588
+psb_slice,hold_slack_ns,0.010793
 psb_slice,period_ns,1
-psb_slice,power_mw,34.5798
-psb_slice,setup_slack_ns,0.041503
+psb_slice,power_mw,34.4481
+psb_slice,setup_slack_ns,0.034969
 psb_slice,synth_cells,14446
 psb_slice,timed_endpoints,16044
-psb_slice,wire_length_um,146294
+psb_slice,wire_length_um,146290
