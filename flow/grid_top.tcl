@@ -19,7 +19,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Slices take M7 straps across their M6 pins. The slice's own analysis
 # takes those pins as ideal, so the M7 pitch bounds the drop along them.
-define_pdn_grid -name slices -macro -cells $block_masters -voltage_domains CORE -halo 0
+# Below the slices the core straps stop at the halo, where the rows end:
+# M5 strap ends beside the slices' pins left the router no way past them
+# (245 end-of-line and spacing faults on M5). The other sides keep no halo,
+# because the grid fills a gap between a halo and the notch edge with M8
+# slivers closer than the layer's spacing (11 faults).
+lassign $macro_halo halo_x halo_y
+define_pdn_grid -name slices -macro -cells $block_masters -voltage_domains CORE -halo [list 0 $halo_y 0 0]
 strap slices M7 $strap_m7
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid slices -layers {M7 M8}
