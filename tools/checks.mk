@@ -2,7 +2,8 @@
 # checks.mk    Scan shift and four-state reset simulations
 # ============================================================================
 
-.PHONY: scan-sim-slice scan-sim-top xcheck-slice xcheck-top check-own-faults check-own-faults-top
+.PHONY: scan-sim-slice scan-sim-top xcheck-slice xcheck-top check-own-faults check-own-faults-top \
+        flat-timing check-own-faults-flat
 
 XCHECK_SEED ?= 1
 CHECK_DIR    = $(BUILD)/checks
@@ -229,10 +230,51 @@ check-own-faults-top:
 	@if [ -z "$(SCAN_TOP_CASES)" ]; then echo "check-own-faults-top: cases missing"; exit 1; fi
 	$(foreach case,$(SCAN_TOP_CASES),$(call expect_failure,$(case),fault-scan-top-$(case))$(newline))
 
+# ============================================================================
+# Flat timing of the top with the four slices
+# ============================================================================
+
+FLAT_TOP_NETLIST   ?= $(BUILD)/kiskadee_psb/final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/kiskadee_psb/final.spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/psb_slice/final.v
+FLAT_SLICE_SPEF    ?= $(BUILD)/psb_slice/final.spef
+FLAT_CORNERS       := SS FF
+FLAT_MODES         := func shift
+FLAT_DIR           ?= $(CHECK_DIR)/kiskadee_psb/flat
+
+# $(call flat_run,MODE,CORNER,SDC,OUT)
+define flat_run
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(3); do \
+	    [ -s $$file ] || { echo "flat timing: $$file is missing"; exit 1; }; done
+	@mkdir -p $(4)
+	@LEVEL=kiskadee_psb LEVEL_DIR=$(4) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(THREADS) PYTHON=$(PYTHON) SDC_FILE=$(3) CORNER=$(2) OUT_DIR=$(4) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	$(PNR) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(4)/flat_$(2).log 2>&1; status=$$?; \
+	grep -E '^flat timing:|^Error' $(4)/flat_$(2).log; \
+	[ $$status -eq 0 ] && grep -q '^flat timing: $(2) passes' $(4)/flat_$(2).log
+endef
+
+flat-timing-%:
+	$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),constraints/kiskadee_psb.$(word 1,$(subst -, ,$*)).sdc,$(FLAT_DIR)/$*)
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+FLAT_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/flat_*/mode.sdc))))
+
+fault-flat-%:
+	$(call flat_run,func,SS,tests/cases/$*/mode.sdc,$(FAULT_DIR)/$*)
+
+check-own-faults-flat:
+	@if [ -z "$(FLAT_CASES)" ]; then echo "check-own-faults-flat: cases missing"; exit 1; fi
+	$(foreach case,$(FLAT_CASES),$(call expect_failure,$(case),fault-flat-$(case))$(newline))
+
 # ----------------------------------------------------------------------------
 # Top-level testbench in the four-state simulator (tb/tb.mk)
 # ----------------------------------------------------------------------------
 
-SIM_POPPY_RANDOM = --two-state=random:$$seed --two-state-module kiskadee_psb
-SIM_POPPY_RUN    = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
-                   -f $(BENCH_BUILD)/sim/files.f --top psb_tb --seed $$seed $$random
+BENCH_TOP        ?= psb_tb
+SIM_POPPY_RANDOM  = --two-state=random:$$seed --two-state-module kiskadee_psb
+SIM_POPPY_RUN     = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+                    -f $(BENCH_BUILD)/sim/files.f --top $(BENCH_TOP) --seed $$seed $$random
