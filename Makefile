@@ -37,11 +37,36 @@ early: views place-slice synth-top
 	signoff run signoff/psb_slice.toml --early $(BUILD)/psb_slice/8_scan_stitch.def
 	signoff run signoff/kiskadee_psb.toml --early $(BUILD)/kiskadee_psb/synth.v
 
-# Full sign-off of both levels, slice first, each on its rebuilt layout
+# Full sign-off of both levels, slice first, each on its rebuilt layout,
+# then the project's own checks on the final netlists and layouts. Every own
+# check runs even when another fails, and make fails if any of them does.
 signoff: views final-slice gds-slice views-slice
 	signoff run signoff/psb_slice.toml
-	$(MAKE) dplace-top
+	$(MAKE) final-top gds-top
 	signoff run signoff/kiskadee_psb.toml
+	$(MAKE) -k own-checks
+
+FINAL_NETLISTS = SCAN_SLICE_NETLIST=$(BUILD)/psb_slice/final.v \
+                 SCAN_TOP_NETLIST=$(BUILD)/kiskadee_psb/final.v \
+                 SCAN_TOP_SLICE_NETLIST=$(BUILD)/psb_slice/final.v \
+                 XCHECK_TOP_NETLIST=$(BUILD)/kiskadee_psb/final.v \
+                 XCHECK_TOP_SLICE_NETLIST=$(BUILD)/psb_slice/final.v
+
+OWN_CHECKS = scan-sim-slice scan-sim-top xcheck-slice xcheck-top flat-timing \
+             check-final-slice check-final-top bump-sources-check ir-feed-sources-check \
+             ir-feed-slice ir-combined-grid bench-lanes4 bench-lanes4-sim
+OWN_CASES  = check-own-faults check-own-faults-top check-own-faults-flat check-final-cases \
+             ir-cases check-lanes4-cases
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS) $(OWN_CASES); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $(FINAL_NETLISTS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 ci:
 	bash .ci/run
