@@ -1091,16 +1091,48 @@ module psb_tb;
   endtask
 
   // Same-slot distances are measured between acceptances on the link; the
-  // block holds the second update of a close pair at its issue stage.
+  // block holds the second update of a close pair at its issue stage. At
+  // four lanes the issue stage takes at most one row every two cycles, so a
+  // pair one cycle apart on the link never issues one cycle apart, and
+  // distance 1 is counted but not required.
   task automatic report_distances(input bit required);
     string text;
+    int    shortest;
+    shortest = (lanes == 4) ? 2 : 1;
     text = "same-slot distances on the update link:";
-    for (int distance = 1; distance <= 10; distance++) begin
+    for (int distance = 1; distance <= 10; distance++)
       text = {text, $sformatf(" %0d:%0d", distance, model.distance_count[distance])};
-      if (required && model.distance_count[distance] == 0)
-        fail($sformatf("no same-slot update pair at distance %0d", distance));
-    end
     $display("%s", text);
+    if (required)
+      for (int distance = shortest; distance <= 10; distance++)
+        if (model.distance_count[distance] == 0)
+          fail($sformatf("no same-slot update pair at distance %0d", distance));
+  endtask
+
+  task automatic wait_accepted(input int count, input int limit);
+    longint deadline;
+    deadline = clk_cycles + longint'(limit);
+    while (transfers_accepted < count) begin
+      if (clk_cycles > deadline)
+        fail($sformatf("transfer %0d not accepted: %s", count, status()));
+      @(negedge clk);
+    end
+  endtask
+
+  // An update, then one to the same slot that the link can take gap cycles
+  // later, then an idle link long enough that no counted distance spans two
+  // pairs
+  task automatic push_spaced_pair(input int offset, input int gap, input int style);
+    int first;
+    first = transfers_accepted + array.pending + 1;
+    push_update(offset, style);
+    if (gap > 1) begin
+      wait_accepted(first, 2000);
+      wait_clk(gap - 2);
+    end
+    push_update(offset, style);
+    wait_accepted(first + 1, 2000);
+    wait_clk(12);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1305,6 +1337,19 @@ module psb_tb;
       fail("drain before its fill");
     send_fill(32, STYLE_MODERATE);
     wait_quiet(3000);
+
+    // At four lanes the round robins above run at one row every two cycles
+    // and give mostly even distances, so each distance gets a spaced pair.
+    if (lanes == 4) begin
+      set_phase("same-slot pairs at every link gap");
+      send_fill(32, STYLE_MODERATE);
+      wait_fill_rows(fill_rows_seen + 32, 3000);
+      wait_clk(40);
+      for (int gap = 1; gap <= 10; gap++)
+        push_spaced_pair(random_range(0, 31), gap, STYLE_MODERATE);
+      push_shrink();
+      wait_quiet(3000);
+    end
 
     report_distances(1'b1);
 

@@ -131,13 +131,19 @@ bench-lanes4: $(LANES4_RTL)
 	fi; \
 	exit $$status
 
-# The four-state simulator's command names its top, so only the top-level
-# runs go there.
+# The same runs in the four-state simulator
 bench-lanes4-sim: $(LANES4_RTL)
 	@status=0; \
-	$(LANES4_MAKE) bench-sim BENCH_BUILD=$(LANES4_BUILD) BENCH_RUNS=$(LANES4_RUNS) BENCH_FILES="$(LANES4_FILES)" \
-	  || status=1; \
-	$(call lanes4_figures,$(LANES4_RUNS),$(LANES4_BUILD)/sim) || status=1; \
+	if [ -n "$(LANES4_RUNS)" ]; then \
+	  $(LANES4_MAKE) bench-sim BENCH_BUILD=$(LANES4_BUILD) BENCH_RUNS=$(LANES4_RUNS) BENCH_FILES="$(LANES4_FILES)" \
+	    || status=1; \
+	  $(call lanes4_figures,$(LANES4_RUNS),$(LANES4_BUILD)/sim) || status=1; \
+	fi; \
+	if [ -n "$(LANES4_SPACING)" ]; then \
+	  $(LANES4_MAKE) bench-sim BENCH_BUILD=$(LANES4_BUILD)/spacing BENCH_RUNS=$(LANES4_SPACING) \
+	    BENCH_FILES="$(SPACING_FILES)" BENCH_TOP=psb_lanes4_tb || status=1; \
+	  $(call lanes4_figures,$(LANES4_SPACING),$(LANES4_BUILD)/spacing/sim) || status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
