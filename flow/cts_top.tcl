@@ -144,6 +144,78 @@ report_cts -out_file $reports/10_cts_top_tree.rpt
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# NoC tree delayed to the core tree
+# ----------------------------------------------------------------------------
+
+# In shift mode both root muxes pass scan_clk, and the core tree, balanced to
+# the slices' insertion, reached its registers about 500 ps after the NoC
+# tree: 716 hold misses on the crossings and the ports in shift. Delay cells
+# after the NoC mux make both trees equally long. They are common to every
+# NoC register, so functional timing loses nothing to them.
+proc mean_latency {clock_name corner} {
+    lassign [clock_network] tree sinks
+    set arrivals {}
+    foreach pin $sinks {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {![regexp "\\($clock_name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} continue
+        if {[[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} continue
+        lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+    if {![llength $arrivals]} {
+        error "clock tree: no register of $clock_name"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set ::clock_tree_built 1
+read_stage_constraints
+estimate_parasitics -placement
+set corner [lindex $timing_corners 0]
+set noc_port_net [[$block findBTerm noc_clk] getNet]
+set noc_buffer [[lindex [$noc_port_net getITerms] 0] getInst]
+set noc_mux ""
+foreach iterm [[[$noc_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set noc_mux [$iterm getInst]
+    }
+}
+set root_net ""
+foreach iterm [$noc_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set root_net [$iterm getNet]
+    }
+}
+set delay_master [$db findMaster $clock_delay_cell]
+set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner]}]
+set delay_cells 0
+while {$gap > $clock_delay_step / 2.0} {
+    set cell [odb::dbInst_create $block $delay_master noc_tree_delay_$delay_cells]
+    set net [odb::dbNet_create $block noc_tree_delay_net_$delay_cells]
+    $net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$cell findITerm A] connect $root_net
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$noc_mux getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    $net setDoNotTouch 1
+    set root_net $net
+    incr delay_cells
+    estimate_parasitics -placement
+    set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner]}]
+    if {$delay_cells > $clock_delay_cells_max} {
+        error "clock tree: $delay_cells delay cells leave the NoC tree [format %.1f $gap] ps short"
+    }
+}
+puts [format "clock tree: %d delay cells after the NoC mux, trees %.1f ps apart at %s" $delay_cells $gap $corner]
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints with the trees
 # ----------------------------------------------------------------------------
 

@@ -8,6 +8,21 @@ set ::clock_tree_built 1
 load_stage_corners 10_cts_top
 source $::env(ROUTER_SETTINGS)
 
+# The scan enable tree is held through placement and the clock tree, and
+# released here, so that repair on the routes mends its long nets: 144 of
+# its pins were over the slew limit in the first routed top.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[string match scan_enable_buffer_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 set reports $level_dir/reports
 file mkdir $reports
 

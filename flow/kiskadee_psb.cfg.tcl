@@ -215,6 +215,12 @@ set macro_clock_buffer   BUFx4_ASAP7_75t_L
 
 set port_buffer          BUFx2_ASAP7_75t_L
 
+# Delay cells that make the NoC tree as long as the core tree, for shift
+# mode: a plain buffer keeps the edges sharp, at about 15 ps a cell at SS
+set clock_delay_cell      BUFx2_ASAP7_75t_L
+set clock_delay_step      15
+set clock_delay_cells_max 60
+
 # Hold keeps the slice's margin, for extraction and flat timing
 set setup_margin         10
 set hold_margin          10
