@@ -74,6 +74,7 @@ foreach port $clock_root_ports {
             lappend muxes [$iterm getInst]
         }
     }
+    set root_muxes($port) $muxes
     foreach mux $muxes {
         puts "clock root: [$mux getName] moves from [$mux getLocation] to the $port port at $location"
         $mux setLocation {*}$location
@@ -171,14 +172,10 @@ set ::clock_tree_built 1
 read_stage_constraints
 estimate_parasitics -placement
 set corner [lindex $timing_corners 0]
-set noc_port_net [[$block findBTerm noc_clk] getNet]
-set noc_buffer [[lindex [$noc_port_net getITerms] 0] getInst]
-set noc_mux ""
-foreach iterm [[[$noc_buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set noc_mux [$iterm getInst]
-    }
+if {[llength $root_muxes(noc_clk)] != 1} {
+    error "clock tree: [llength $root_muxes(noc_clk)] cells take noc_clk from its port buffer, where one mux is planned"
 }
+set noc_mux [lindex $root_muxes(noc_clk) 0]
 set root_net ""
 foreach iterm [$noc_mux getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -188,6 +185,8 @@ foreach iterm [$noc_mux getITerms] {
 set delay_master [$db findMaster $clock_delay_cell]
 set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner]}]
 set delay_cells 0
+set delay_chain {}
+puts "clock tree: NoC root mux [$noc_mux getName] drives [$root_net getName]"
 while {$gap > $clock_delay_step / 2.0} {
     set cell [odb::dbInst_create $block $delay_master noc_tree_delay_$delay_cells]
     set net [odb::dbNet_create $block noc_tree_delay_net_$delay_cells]
@@ -202,8 +201,7 @@ while {$gap > $clock_delay_step / 2.0} {
     [$cell findITerm Y] connect $net
     $cell setLocation {*}[$noc_mux getLocation]
     $cell setPlacementStatus PLACED
-    $cell setDoNotTouch 1
-    $net setDoNotTouch 1
+    lappend delay_chain $cell $net
     set root_net $net
     incr delay_cells
     estimate_parasitics -placement
@@ -211,6 +209,10 @@ while {$gap > $clock_delay_step / 2.0} {
     if {$delay_cells > $clock_delay_cells_max} {
         error "clock tree: $delay_cells delay cells leave the NoC tree [format %.1f $gap] ps short"
     }
+}
+foreach {cell net} $delay_chain {
+    $cell setDoNotTouch 1
+    $net setDoNotTouch 1
 }
 puts [format "clock tree: %d delay cells after the NoC mux, trees %.1f ps apart at %s" $delay_cells $gap $corner]
 detailed_placement
