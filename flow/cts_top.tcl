@@ -17,7 +17,9 @@ file mkdir $reports
 
 # Every switching port meets a buffer of its own before any logic, the clock
 # ports included, whose first cells are the scan clock muxes. Ports whose
-# nets reach only buffers (the scan enable tree) keep them.
+# nets reach only buffers (the scan enable tree) keep them. scan_clk, which
+# no tree builds, runs to both muxes from a root buffer: behind a BUFx2 its
+# routed wire to the core mux took 115 ps more than to the NoC mux.
 set buffer_master [$db findMaster $port_buffer]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -33,7 +35,11 @@ foreach bterm [$block getBTerms] {
     if {!$others} continue
 
     set base [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$base]
+    set master $buffer_master
+    if {[$bterm getName] in $scan_clock_ports} {
+        set master [$db findMaster $clock_root_buffer]
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$base]
     set inner [odb::dbNet_create $block port_net_$base]
     # The port keeps its net, whose name a netlist reads as the port's own.
     foreach iterm [$net getITerms] {
@@ -151,8 +157,9 @@ detailed_placement
 # In shift mode both root muxes pass scan_clk, and the core tree, balanced to
 # the slices' insertion, reached its registers about 500 ps after the NoC
 # tree: 716 hold misses on the crossings and the ports in shift. Delay cells
-# after the NoC mux make both trees equally long. They are common to every
-# NoC register, so functional timing loses nothing to them.
+# after the NoC mux make both trees reach their registers together in shift.
+# They are common to every NoC register, so functional timing loses nothing
+# to them.
 proc mean_latency {clock_name corner} {
     lassign [clock_network] tree sinks
     set arrivals {}
@@ -182,8 +189,39 @@ foreach iterm [$noc_mux getITerms] {
         set root_net [$iterm getNet]
     }
 }
+# In shift each mux passes scan_clk, which reaches the two muxes by wires of
+# its own. A clock on scan_clk, for this step alone, gives how much later
+# scan_clk reaches the core mux than the NoC mux, against their functional
+# clocks, and the chain makes up that difference as well.
+proc mux_input_arrivals {mux corner} {
+    set found {}
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        foreach {-> clock early late} [regexp -all -inline {\((\w+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+            dict set found $clock [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
+}
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set scan_offset 0.0
+foreach {port sign} {clk 1 noc_clk -1} {
+    set arrivals [mux_input_arrivals [lindex $root_muxes($port) 0] $corner]
+    if {![dict exists $arrivals scan_probe] || ![dict exists $arrivals $port]} {
+        error "clock tree: the $port mux takes no arrival of both scan_clk and $port"
+    }
+    set scan_offset [expr {$scan_offset + $sign * ([dict get $arrivals scan_probe] - [dict get $arrivals $port])}]
+}
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports scan_clk]
+puts [format "clock tree: scan_clk reaches the core mux %.1f ps later than the NoC mux, against their own clocks" $scan_offset]
+
 set delay_master [$db findMaster $clock_delay_cell]
-set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner]}]
+set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner] + $scan_offset}]
 set delay_cells 0
 set delay_chain {}
 puts "clock tree: NoC root mux [$noc_mux getName] drives [$root_net getName]"
@@ -205,7 +243,7 @@ while {$gap > $clock_delay_step / 2.0} {
     set root_net $net
     incr delay_cells
     estimate_parasitics -placement
-    set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner]}]
+    set gap [expr {[mean_latency clk $corner] - [mean_latency noc_clk $corner] + $scan_offset}]
     if {$delay_cells > $clock_delay_cells_max} {
         error "clock tree: $delay_cells delay cells leave the NoC tree [format %.1f $gap] ps short"
     }
@@ -214,7 +252,7 @@ foreach {cell net} $delay_chain {
     $cell setDoNotTouch 1
     $net setDoNotTouch 1
 }
-puts [format "clock tree: %d delay cells after the NoC mux, trees %.1f ps apart at %s" $delay_cells $gap $corner]
+puts [format "clock tree: %d delay cells after the NoC mux, trees %.1f ps apart in shift at %s" $delay_cells $gap $corner]
 detailed_placement
 
 # ----------------------------------------------------------------------------

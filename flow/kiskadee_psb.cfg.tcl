@@ -214,6 +214,7 @@ set macro_clock_pins     {wclk rclk}
 set macro_clock_buffer   BUFx4_ASAP7_75t_L
 
 set port_buffer          BUFx2_ASAP7_75t_L
+set scan_clock_ports     {scan_clk}
 
 # Delay cells that make the NoC tree as long as the core tree, for shift
 # mode: a plain buffer keeps the edges sharp, at about 15 ps a cell at SS
