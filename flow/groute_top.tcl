@@ -47,7 +47,7 @@ report_block_clocks 11_groute_top_routed
 # Repair on the routes
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -248,6 +248,11 @@ set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # first route from 344 to 69 tracks over.
 set route_adjustment     {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
+# Percent of each slew and capacitance limit that repair on the global
+# routes keeps in hand. Routed, the nets that it had just met, the scan
+# enable tree and the scan mode's inverted net, came out up to 27% over.
+set route_slew_margin    30
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
