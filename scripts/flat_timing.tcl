@@ -42,6 +42,13 @@ link_design -hier kiskadee_psb
 set ::clock_tree_built 1
 read_constraints
 
+# The paths between registers and macros are judged here. Port budgets count
+# from the mean register arrival, which the slices' own registers move in a
+# flat netlist, so the ports stay with sign-off, which reads the slices'
+# views as the budgets were set.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 read_spef $::env(TOP_SPEF)
 # Slice instances by name, from the top's netlist
 set file [open $::env(TOP_NETLIST)]
