@@ -150,30 +150,23 @@ views-slice: $(SLICE_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/psb
 TOP_DIR   := $(BUILD)/kiskadee_psb
 TOP_VIEWS := $(SLICE_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/psb_slice_$(corner).lib)
 
-TOP_BACKEND_STAGES := 10_cts_top 11_groute_top 11_shift_top 12_route_top 13_fill_top
+TOP_BACKEND_STAGES := 10_cts_top 11_groute_top 12_route_top 13_fill_top
 
 PREVIOUS_10_cts_top    := 9_dplace
 PREVIOUS_11_groute_top := 10_cts_top
-PREVIOUS_11_shift_top  := 11_groute_top
-PREVIOUS_12_route_top  := 11_shift_top
+PREVIOUS_12_route_top  := 11_groute_top
 PREVIOUS_13_fill_top   := 12_route_top
-
-# Every stage times the functional mode but the shift repair
-TOP_SHIFT_SDC     := constraints/kiskadee_psb.shift.sdc
-STAGE_SDC_11_shift_top := $(TOP_SHIFT_SDC)
 
 STAGE_SECTIONS_10_cts_top    := "Timing corners" "Clock tree" "Routing layers"
 STAGE_SECTIONS_11_groute_top := "Timing corners" "Clock tree" "Global route" "Routing layers"
-STAGE_SECTIONS_11_shift_top  := "Timing corners" "Clock tree" "Global route" "Routing layers"
 STAGE_SECTIONS_12_route_top  := "Timing corners" "Clock tree" "Detailed route" "Routing layers"
 STAGE_SECTIONS_13_fill_top   := "Timing corners" "Clock tree" Fill "Routing layers"
 STAGE_TOOLS_10_cts_top       := flow/corners.tcl flow/corners_top.tcl
 STAGE_TOOLS_11_groute_top    := flow/corners.tcl flow/corners_top.tcl $(ROUTER_SETTINGS)
-STAGE_TOOLS_11_shift_top     := flow/corners.tcl flow/corners_top.tcl $(ROUTER_SETTINGS)
 STAGE_TOOLS_12_route_top     := flow/corners.tcl flow/corners_top.tcl
 STAGE_TOOLS_13_fill_top      := flow/corners.tcl flow/corners_top.tcl
 
-$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call layout_stage,kiskadee_psb,$(stage),$(TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(or $(STAGE_SDC_$(stage)),$(TOP_SDC)),$(TOP_VIEWS))))
+$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call layout_stage,kiskadee_psb,$(stage),$(TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(TOP_SDC),$(TOP_VIEWS))))
 
 # ----------------------------------------------------------------------------
 # Top final database and parasitics

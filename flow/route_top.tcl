@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners_top.tcl
 set ::clock_tree_built 1
-load_stage_corners 11_shift_top
+load_stage_corners 11_groute_top
 
 set reports $level_dir/reports
 file mkdir $reports
