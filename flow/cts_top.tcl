@@ -256,6 +256,43 @@ puts [format "clock tree: %d delay cells after the NoC mux, trees %.1f ps apart 
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Delay at the synchronizers
+# ----------------------------------------------------------------------------
+
+# In shift mode both trees run on scan_clk with no common clock but the
+# port, so the functional crossings into each synchronizer's first stage
+# become paths of one clock between two trees: 29 of them missed hold by up
+# to 69 ps at FF in the first routed top. Delay cells at each first stage's
+# D pin cover the trees' spread in shift. Functionally these paths are
+# crossings, bounded by a maximum delay of a whole period.
+set sync_delay_master [$db findMaster $sync_delay_cell]
+set sync_delays 0
+foreach inst [$block getInsts] {
+    if {![string match $sync_first_stage [$inst getName]]} continue
+    set iterm [$inst findITerm D]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    for {set k 0} {$k < $sync_delay_cells} {incr k} {
+        set cell [odb::dbInst_create $block $sync_delay_master ${base}_delay_$k]
+        set next [odb::dbNet_create $block ${base}_delay_net_$k]
+        $iterm disconnect
+        $iterm connect $next
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $next
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        set net $next
+        incr sync_delays
+    }
+}
+puts "clock tree: $sync_delays delay cells at the synchronizers' first stages"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Constraints with the trees
 # ----------------------------------------------------------------------------
 

@@ -222,6 +222,11 @@ set clock_delay_cell      BUFx2_ASAP7_75t_L
 set clock_delay_step      15
 set clock_delay_cells_max 60
 
+# Delay ahead of each synchronizer's first stage for shift mode: three
+# HB4xp67 give about 100 ps at FF and 210 ps at SS
+set sync_delay_cell       HB4xp67_ASAP7_75t_R
+set sync_delay_cells      3
+
 # Hold keeps the slice's margin, for extraction and flat timing
 set setup_margin         10
 set hold_margin          10

@@ -19,11 +19,12 @@ file mkdir $reports
 # out, with the reason given in the settings.
 estimate_parasitics -global_routing
 foreach corner $timing_corners {
+    # Slack reads in the libraries' time unit, ps
     foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max [expr {$route_setup_floor * 1e-12}]] {
+            -endpoint_path_count 1 -slack_max $route_setup_floor] {
         set startpoint [get_full_name [get_property $path startpoint]]
         set endpoint [get_full_name [get_property $path endpoint]]
-        set slack [expr {[get_property $path slack] * 1e12}]
+        set slack [get_property $path slack]
         if {$startpoint in $route_known_misses} {
             puts [format "route: known miss from %s to %s, %.1f ps at %s" $startpoint $endpoint $slack $corner]
             continue
