@@ -47,7 +47,13 @@ report_block_clocks 11_groute_top_routed
 # Repair on the routes
 # ----------------------------------------------------------------------------
 
+# scan_mode and scan_en are constants of both modes' case analysis, so repair
+# leaves their nets alone, but the tester switches them: routed, 73 of their
+# pins were over the slew limit. They are repaired as plain nets.
+set test_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_controls
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -272,6 +272,14 @@ set route_setup_floor    -20
 set route_known_misses   {}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold margin of the ECO on the routed top in each mode, in ps: as the
+# slice's, the ECO's own reading against sign-off's and the new cells' wires
+set eco_hold_margin      8
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
