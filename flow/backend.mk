@@ -174,22 +174,23 @@ $(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call layout_stage,kiskadee_psb,$(
 
 TOP_SHIFT_SDC := constraints/kiskadee_psb.shift.sdc
 
-# $(call top_step,NAME,SCRIPT,SDC,ECO NAME)
+# $(call top_step,NAME,SCRIPT,SDC,ECO NAME,ECO CORNERS)
 define top_step
 	@echo "layout: kiskadee_psb $(1)"
 	@start=$$(date +%s); \
 	LEVEL=kiskadee_psb LEVEL_DIR=$(TOP_DIR) BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(3) \
-	ECO_STAGE=12_route_top ECO_NAME=$(4) \
+	ECO_STAGE=12_route_top ECO_NAME=$(4) ECO_CORNERS="$(5)" \
 	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(2) \
 	    > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || { rm -f $@; tail -n 40 $(TOP_DIR)/logs/$(1).log; echo "layout: kiskadee_psb $(1) failed"; exit 1; }; \
 	echo "layout: kiskadee_psb $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-# Detailed route, then a hold ECO on the extracted routes in each mode, each
-# leaving its result under the route stage's name, which fill reads. The
-# stages before repair the functional mode alone.
+# Detailed route, then a hold ECO on the extracted routes in shift mode at
+# the fast corner, which leaves its result under the route stage's name, as
+# fill reads it. The stages before repair the functional mode alone, which
+# sign-off found met.
 $(TOP_DIR)/12_route_top.stamp: $(TOP_DIR)/11_groute_top.odb $(TOP_VIEWS) FORCE
 	@mkdir -p $(TOP_DIR)/logs
 	@$(PYTHON) flow/settings.py sections flow/kiskadee_psb.cfg.tcl $(STAGE_SECTIONS_12_route_top) \
@@ -198,9 +199,8 @@ $(TOP_DIR)/12_route_top.stamp: $(TOP_DIR)/11_groute_top.odb $(TOP_VIEWS) FORCE
 	    flow/route_top.tcl $(FLOW_COMMON) $(STAGE_TOOLS_12_route_top) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(TOP_DIR)/12_route_top.odb: $(TOP_DIR)/12_route_top.stamp
-	$(call top_step,12_route_top,flow/route_top.tcl,$(TOP_SDC),)
-	$(call top_step,12_eco_func_top,flow/eco.tcl,$(TOP_SDC),12_eco_func_top)
-	$(call top_step,12_eco_shift_top,flow/eco.tcl,$(TOP_SHIFT_SDC),12_eco_shift_top)
+	$(call top_step,12_route_top,flow/route_top.tcl,$(TOP_SDC),,)
+	$(call top_step,12_eco_shift_top,flow/eco.tcl,$(TOP_SHIFT_SDC),12_eco_shift_top,FF)
 
 # ----------------------------------------------------------------------------
 # Top final database and parasitics

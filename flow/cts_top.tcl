@@ -88,6 +88,30 @@ foreach port $clock_root_ports {
     }
 }
 
+# scan_clk reaches each mux by a long wire of its own, which gave the mux's
+# scan input 99 ps of slew at TT. A clock buffer beside each mux takes the
+# wire's end.
+set scan_net [[[[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+set scan_master [$db findMaster [lindex $clock_buffers 0]]
+foreach port $clock_root_ports {
+    set mux [lindex $root_muxes($port) 0]
+    set base [regsub -all {[^A-Za-z0-9]+} $port _]
+    set buffer [odb::dbInst_create $block $scan_master scan_clock_buffer_$base]
+    set leaf [odb::dbNet_create $block scan_clock_net_$base]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm getNet] eq $scan_net} {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+    }
+    [$buffer findITerm A] connect $scan_net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $leaf setDoNotTouch 1
+}
+
 # ----------------------------------------------------------------------------
 # FIFO macro clock buffers
 # ----------------------------------------------------------------------------

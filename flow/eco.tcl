@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 set stage    [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "12_route"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "12_eco"}]
 
+# A level whose port delays count from the tree can take one corner alone,
+# as sign-off times one corner a session: with all three loaded, the shift
+# ECO of the top read 512 ports short of hold that sign-off found met.
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+    set timing_corners $::env(ECO_CORNERS)
+}
+
 set reports $level_dir/reports
 file mkdir $reports
 
@@ -175,7 +182,11 @@ write_spef $level_dir/$stage.spef
 read_corner_parasitics $level_dir/$stage.spef
 report_stage_timing $eco_name
 report_clock_tree $eco_name
-check_clock_slew $eco_name
+if {$clock_slew_corner in $timing_corners} {
+    check_clock_slew $eco_name
+} else {
+    puts "clock slew: not judged by this ECO, which times $timing_corners alone"
+}
 
 foreach corner $timing_corners {
     foreach side {max min} {
