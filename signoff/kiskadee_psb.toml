@@ -86,6 +86,54 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# FIFO pointers and link release
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fill_fifo.u_noc_fill.write_gray", "u_fill_fifo.read_gray",
+          "u_drain_fifo.write_gray", "u_drain_fifo.u_noc_drain.read_gray"]
+reason = "Gray pointers of both FIFOs, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.link_request", "u_fill_fifo.u_noc_fill.link_up",
+          "u_drain_fifo.u_noc_drain.link_up"]
+reason = "release handshake of the FIFOs, levels through two-stage synchronizers"
+
+# FIFO BIST handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_bist.bist_active", "u_top_bist.request", "u_top_bist.u_noc_agent.acknowledge"]
+reason = "BIST active level and the toggled request and acknowledge, each through a two-stage synchronizer"
+
+# The core side loads the operation one cycle before it toggles the request
+# and changes it only after the acknowledge has returned. The NoC agent
+# captures it on the new request seen at its request synchronizer.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_bist.op_write", "u_top_bist.op_value", "u_top_bist.row"]
+to     = ["u_top_bist.u_noc_agent.write_op", "u_top_bist.u_noc_agent.value",
+          "u_top_bist.u_noc_agent.row"]
+reason = "operation held over the request and acknowledge, qualified by the synchronized request"
+
+# The agent's fail flag changes only at the edge that sets the acknowledge,
+# and is sampled once the synchronized acknowledge equals the request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_bist.u_noc_agent.fail"]
+to     = ["u_top_bist.remote_fail"]
+reason = "fail flag held with the acknowledge, qualified by the synchronized acknowledge"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "noc_rst_n"]
+modes  = ["func"]
+reason = "reset pins released by the two-stage reset synchronizers of each domain, and by a synchronizer of its own for noc_rst_n into the core domain, and asserted at once by the raw pin ANDed at each synchronizer output"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
