@@ -12,6 +12,25 @@ set reports $level_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
+# Nets left by the scan stitch
+# ----------------------------------------------------------------------------
+
+# The RTL wires the slices' scan outputs to the scan_out ports. The stitch
+# moves each port to its chain's end, and the net that it leaves, still
+# driven by a slice, kept the port's name, so a written netlist showed two
+# drivers on the port and sign-off a crossing into it. Such nets take a
+# name of their own.
+set renamed 0
+foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+        $net rename "[regsub -all {[^A-Za-z0-9]+} [$net getName] _]unstitched"
+        incr renamed
+    }
+}
+puts "scan stitch: $renamed nets that lost their port renamed"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
