@@ -52,23 +52,25 @@ set_load 10 [get_ports upd_ready]
 # ----------------------------------------------------------------------------
 
 # The tester drives and strobes every port on the scan clock with 4 ns on
-# each side. Resets are ordinary tester inputs in this mode, and their gates
-# at upd_ready, fill_credit and drain_valid take the 2 ns left between.
+# each side. It holds its inputs 1 ns past the edge and strobes the outputs
+# 1 ns ahead of it. Resets are ordinary tester inputs in this mode, and
+# their gates at upd_ready, fill_credit and drain_valid take the 2 ns left
+# between.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
 set chain_inputs [get_ports scan_in]
 set_input_delay {*}$scan_clock -max 4000 $chain_inputs
-set_input_delay {*}$scan_clock -min 0    $chain_inputs
+set_input_delay {*}$scan_clock -min 1000 $chain_inputs
 
 set chain_outputs [get_ports scan_out]
 set_output_delay {*}$scan_clock -max 4000 $chain_outputs
-set_output_delay {*}$scan_clock -min 0    $chain_outputs
+set_output_delay {*}$scan_clock -min 1000 $chain_outputs
 
 set data_inputs [get_ports {rst_n noc_rst_n mbist_start upd_valid upd_op upd_offset upd_data fill_valid fill_data drain_credit}]
 set_input_delay {*}$scan_clock -max 4000 $data_inputs
-set_input_delay {*}$scan_clock -min 0    $data_inputs
+set_input_delay {*}$scan_clock -min 1000 $data_inputs
 
 set data_outputs [get_ports {upd_ready fill_credit drain_valid drain_data mbist_done mbist_fail}]
 set_output_delay {*}$scan_clock -max 4000 $data_outputs
-set_output_delay {*}$scan_clock -min 0    $data_outputs
+set_output_delay {*}$scan_clock -min 1000 $data_outputs

@@ -150,7 +150,7 @@ views-slice: $(SLICE_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/psb
 TOP_DIR   := $(BUILD)/kiskadee_psb
 TOP_VIEWS := $(SLICE_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/psb_slice_$(corner).lib)
 
-TOP_BACKEND_STAGES := 10_cts_top 11_groute_top 13_fill_top
+TOP_BACKEND_STAGES := 10_cts_top 11_groute_top 12_route_top 13_fill_top
 
 PREVIOUS_10_cts_top    := 9_dplace
 PREVIOUS_11_groute_top := 10_cts_top
@@ -159,48 +159,14 @@ PREVIOUS_13_fill_top   := 12_route_top
 
 STAGE_SECTIONS_10_cts_top    := "Timing corners" "Clock tree" "Routing layers"
 STAGE_SECTIONS_11_groute_top := "Timing corners" "Clock tree" "Global route" "Routing layers"
-STAGE_SECTIONS_12_route_top  := "Timing corners" "Clock tree" "Detailed route" ECO "Routing layers"
+STAGE_SECTIONS_12_route_top  := "Timing corners" "Clock tree" "Detailed route" "Routing layers"
 STAGE_SECTIONS_13_fill_top   := "Timing corners" "Clock tree" Fill "Routing layers"
 STAGE_TOOLS_10_cts_top       := flow/corners.tcl flow/corners_top.tcl
 STAGE_TOOLS_11_groute_top    := flow/corners.tcl flow/corners_top.tcl $(ROUTER_SETTINGS)
-STAGE_TOOLS_12_route_top     := flow/corners.tcl flow/corners_top.tcl flow/eco.tcl
+STAGE_TOOLS_12_route_top     := flow/corners.tcl flow/corners_top.tcl
 STAGE_TOOLS_13_fill_top      := flow/corners.tcl flow/corners_top.tcl
 
 $(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call layout_stage,kiskadee_psb,$(stage),$(TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(TOP_SDC),$(TOP_VIEWS))))
-
-# ----------------------------------------------------------------------------
-# Top detailed route and hold ECO in both modes
-# ----------------------------------------------------------------------------
-
-TOP_SHIFT_SDC := constraints/kiskadee_psb.shift.sdc
-
-# $(call top_step,NAME,SCRIPT,SDC,ECO NAME,ECO CORNERS)
-define top_step
-	@echo "layout: kiskadee_psb $(1)"
-	@start=$$(date +%s); \
-	LEVEL=kiskadee_psb LEVEL_DIR=$(TOP_DIR) BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(3) \
-	ECO_STAGE=12_route_top ECO_NAME=$(4) ECO_CORNERS="$(5)" \
-	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(2) \
-	    > $(TOP_DIR)/logs/$(1).log 2>&1 \
-	    || { rm -f $@; tail -n 40 $(TOP_DIR)/logs/$(1).log; echo "layout: kiskadee_psb $(1) failed"; exit 1; }; \
-	echo "layout: kiskadee_psb $(1) done in $$(( $$(date +%s) - start )) s"
-endef
-
-# Detailed route, then a hold ECO on the extracted routes in shift mode at
-# the fast corner, which leaves its result under the route stage's name, as
-# fill reads it. The stages before repair the functional mode alone, which
-# sign-off found met.
-$(TOP_DIR)/12_route_top.stamp: $(TOP_DIR)/11_groute_top.odb $(TOP_VIEWS) FORCE
-	@mkdir -p $(TOP_DIR)/logs
-	@$(PYTHON) flow/settings.py sections flow/kiskadee_psb.cfg.tcl $(STAGE_SECTIONS_12_route_top) \
-	    > $(TOP_DIR)/12_route_top.settings
-	@$(STAMP) $@ $(TOP_DIR)/11_groute_top.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(TOP_DIR)/12_route_top.settings \
-	    flow/route_top.tcl $(FLOW_COMMON) $(STAGE_TOOLS_12_route_top) -- PLATFORM_DIR=$(PLATFORM_DIR)
-
-$(TOP_DIR)/12_route_top.odb: $(TOP_DIR)/12_route_top.stamp
-	$(call top_step,12_route_top,flow/route_top.tcl,$(TOP_SDC),,)
-	$(call top_step,12_eco_shift_top,flow/eco.tcl,$(TOP_SHIFT_SDC),12_eco_shift_top,FF)
 
 # ----------------------------------------------------------------------------
 # Top final database and parasitics

@@ -306,12 +306,14 @@ detailed_placement
 # port, so the functional crossings into each synchronizer's first stage
 # become paths of one clock between two trees: 29 of them missed hold by up
 # to 69 ps at FF in the first routed top. Delay cells at each first stage's
-# D pin cover the trees' spread in shift. Functionally these paths are
-# crossings, bounded by a maximum delay of a whole period.
+# D pin cover the trees' spread in shift, and so do they at the register
+# that takes the NoC agent's result. Functionally these paths are crossings,
+# bounded by a maximum delay of a whole period.
 set sync_delay_master [$db findMaster $sync_delay_cell]
 set sync_delays 0
 foreach inst [$block getInsts] {
-    if {![string match $sync_first_stage [$inst getName]]} continue
+    set name [$inst getName]
+    if {![llength [lmap pattern $sync_delay_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
     set iterm [$inst findITerm D]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue

@@ -1,22 +1,10 @@
 # ============================================================================
-# eco.tcl    Hold ECO on a routed level
+# eco.tcl    Hold ECO on the routed slice
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-
-# The stage whose database the ECO takes and leaves, and the name of its
-# reports; the slice's by default. The mode is the one that SDC_FILE holds.
-set stage    [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "12_route"}]
-set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "12_eco"}]
-
-# A level whose port delays count from the tree can take one corner alone,
-# as sign-off times one corner a session: with all three loaded, the shift
-# ECO of the top read 512 ports short of hold that sign-off found met.
-if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
-    set timing_corners $::env(ECO_CORNERS)
-}
 
 set reports $level_dir/reports
 file mkdir $reports
@@ -25,7 +13,7 @@ file mkdir $reports
 # Routed database and parasitics
 # ----------------------------------------------------------------------------
 
-read_db $level_dir/$stage.odb
+read_db $level_dir/12_route.odb
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
     foreach file [corner_libraries $corner] {
@@ -46,10 +34,10 @@ proc read_corner_parasitics {spef} {
 # before them, it came 5 ps late at FF and hid the input ports' hold misses.
 # The parasitics are read again after the SDC, whose set_load is otherwise
 # timed wrongly.
-read_corner_parasitics $level_dir/$stage.spef
+read_corner_parasitics $level_dir/12_route.spef
 read_stage_constraints
-read_corner_parasitics $level_dir/$stage.spef
-report_stage_timing ${eco_name}_before
+read_corner_parasitics $level_dir/12_route.spef
+report_stage_timing 12_eco_before
 
 # ----------------------------------------------------------------------------
 # Layout before the repair
@@ -145,10 +133,10 @@ foreach name $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
-detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-check_antennas -report_file $reports/${eco_name}_antennas.rpt
+check_antennas -report_file $reports/12_eco_antennas.rpt
 global_connect
 check_supplies
 check_placement -verbose
@@ -160,7 +148,7 @@ if {[supply_shapes] ne $grid_before} {
 }
 
 set dbu [$block getDefUnits]
-set summary [open $reports/${eco_name}_changes.txt w]
+set summary [open $reports/12_eco_changes.txt w]
 puts $summary "[llength $added] cells added, [llength $changed] resized or moved, $removed removed"
 puts $summary "[llength $touched] nets routed again"
 foreach inst [concat $added $changed] {
@@ -171,22 +159,18 @@ foreach inst [concat $added $changed] {
 close $summary
 
 # Saved under the route stage's name, which fill reads
-save_stage $stage
+save_stage 12_route
 
 # ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/$stage.spef
-read_corner_parasitics $level_dir/$stage.spef
-report_stage_timing $eco_name
-report_clock_tree $eco_name
-if {$clock_slew_corner in $timing_corners} {
-    check_clock_slew $eco_name
-} else {
-    puts "clock slew: not judged by this ECO, which times $timing_corners alone"
-}
+write_spef $level_dir/12_route.spef
+read_corner_parasitics $level_dir/12_route.spef
+report_stage_timing 12_eco
+report_clock_tree 12_eco
+check_clock_slew 12_eco
 
 foreach corner $timing_corners {
     foreach side {max min} {

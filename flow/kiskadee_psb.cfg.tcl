@@ -222,10 +222,12 @@ set clock_delay_cell      BUFx2_ASAP7_75t_L
 set clock_delay_step      15
 set clock_delay_cells_max 60
 
-# Delay ahead of each synchronizer's first stage for shift mode: three
-# HB4xp67 give about 100 ps at FF and 210 ps at SS
+# Delay ahead of each synchronizer's first stage for shift mode, and of the
+# register that takes the NoC agent's result once the synchronized
+# acknowledge arrives: three HB4xp67 give about 100 ps at FF and 210 ps at SS
 set sync_delay_cell       HB4xp67_ASAP7_75t_R
 set sync_delay_cells      3
+set sync_delay_patterns   {*sync_stage1* u_top_bist.remote_fail*}
 
 # Hold keeps the slice's margin, for extraction and flat timing
 set setup_margin         10
@@ -270,14 +272,6 @@ set route_setup_floor    -20
 # Start points whose misses the routing entry check may pass over, each with
 # its reason here; none at present
 set route_known_misses   {}
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# Hold margin of the ECO on the routed top in each mode, in ps: as the
-# slice's, the ECO's own reading against sign-off's and the new cells' wires
-set eco_hold_margin      8
 
 # ----------------------------------------------------------------------------
 # Fill

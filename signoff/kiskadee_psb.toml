@@ -45,12 +45,12 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Shift at the tester's 100 MHz: 4 ns on each side, 2 ns for the reset
-# gates between a reset pin and an output
+# gates between a reset pin and an output, and 1 ns of hold at the tester
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [1.0, 4.0]
+output_ns = [1.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
