@@ -16,8 +16,8 @@ Design Review
 
 The plan was reviewed twice, each time by working concrete cases through it
 step by step. Findings R1 to
-R14 come from the plan's review, and S1 to S6 from a second review of the
-plan. The table gives for each finding the failing case, its severity, the
+R14 come from the plan's review, S1 to S6 from a second review of the
+plan, and S7 from sign-off of the routed top. The table gives for each finding the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. Sections named are those of the Kiskadee-PSB Specification unless
 the Kiskadee-PSB Interface is named.
@@ -244,9 +244,23 @@ below, has been made yet. A finding is closed when its covering run passes.
        neither. If it is 0.2%, both levels pass at their limits while the
        block drops 2.6%, or 3.25% at 1.25 times the virus power.
      - serious
-     - Planned: a combined check that solves both grids together, including
-       M6 between the M7 vias, and fails above 2.4% per rail at virus
-       power. Both level limits are kept. The check is not built yet, so
-       this finding is open (section 15.2).
-     - The combined check, not yet built. The first IR maps give each level
-       alone.
+     - The slice is also analysed fed only where the top's M7 straps cross
+       its M6 pins, which counts the drop along M6 between the vias, and
+       that figure is added to the top's. Both level limits are kept.
+     - ``make ir-combined-grid``: the slice fed at the M7 vias drops 0.227%
+       VDD and 0.261% VSS; the sum with the top's drop is open while the
+       top's VSS misses its own limit (run R13).
+   * - S7
+     - Each reset is asserted by the raw pin ANDed into its synchronizer's
+       output, so the pin reaches the data inputs of about 330 registers of
+       both domains without a synchronizer, which no crossing scheme of the
+       sign-off covers. With ``rst_n`` alone asserted between edges, the
+       core's drain write pointer can go to zero in one edge while the NoC
+       side still sees the link up for a cycle (found by reading the RTL,
+       not simulated).
+     - serious
+     - Open. Asserting each reset on a clock edge removes the raw pin from
+       the data paths, but changes the reset behaviour of section 3.3 and
+       needs its own review and tests before the RTL changes.
+     - Sign-off's crossings check on the routed top (run R13), 267 failing
+       reset crossings; the reset runs of the testbench pass.

@@ -23,5 +23,5 @@ R08    top global route, stopped      7e55b06    groute    -275.4    n/a       -
 R09    slice whole sign-off           7e55b06    final     +41.5     0         +8.6           0              0 (rebuilt GDS)    8,181.1 core
 R10    top fences trial, not kept     7e55b06    groute    +14.6     0         -9.7           110            n/a                84,444.7 core
 R11    slice IR repair, whole run     40378c0    final     +35.1     0         -0.8 FF        0              0                  8,181.1 core
-R12    slice hold ECO, whole run      pending    final     +35.0     0         +10.8 FF       0              0                  8,181.1 core
+R12    slice hold ECO, whole run      a631019    final     +35.0     0         +10.8 FF       0              0                  8,181.1 core
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
