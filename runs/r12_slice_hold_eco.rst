@@ -139,3 +139,11 @@ mode was judged by sign-off alone. The final stage still reads the
 constraints before the parasitics, so its report reads +13.1 ps of hold at
 FF where sign-off reads +10.8 ps. The router's 14 uncounted shorts between
 the M5 straps and the kept-position blockages remain as in R11.
+
+The routed slice of this run is shown below; the top of run R13 was built
+on it, and flat timing there read +24.8 ps of setup at SS and +13.1 ps of
+hold at FF across the slices.
+
+.. image:: r12_slice_routed.png
+   :width: 300
+   :alt: routed slice, two banks of four macros and the lanes between them

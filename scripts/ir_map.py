@@ -19,8 +19,10 @@ def read_outline(def_path):
     """Die box and every macro's box from a DEF, in um."""
     text = open(def_path).read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    die = [float(v) / units for v in
-           re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    # A rectangle or the points of a polygon, such as the top's L
+    statement = re.search(r"DIEAREA([^;]*);", text).group(1)
+    points = [(float(x) / units, float(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+    die = [min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points)]
 
     macros = []
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
