@@ -65,7 +65,17 @@ flat timing, func SS / FF         setup +24.8 ps, hold +31.4 / +13.1 ps
 flat timing, shift SS / FF        hold +31.4 / +13.1 ps
 ================================  =====================================
 
-Sign-off. SIGNOFF_LINE The timing groups (slack, clocks, electrical, sdc,
+Sign-off. The whole run on the top, from the main checkout at commit
+6720fb6 with the slice's own run of the same commit, ended as below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1563 s
+   PASS  routing      5 of 5 items passed, 1667 s
+   OPEN  ir           0 of 2 items passed, 1644 s
+   SIGNOFF OPEN kiskadee_psb (not signed off): 25 passed; open: equiv, rtl, crossings, ir
+
+The timing groups (slack, clocks, electrical, sdc,
 constrained, exceptions) pass in both modes at every corner: worst setup
 +37.1 ps and worst hold +14.4 ps. What fails stands in signoff/pending:
 
@@ -73,8 +83,11 @@ constrained, exceptions) pass in both modes at every corner: worst setup
   ANDed into each synchronizer's output (design review S7);
 * equiv and rtl: the 16 slice scan_in pins that the stitch rewires, which
   [[inserted]] cannot name (a fault of the command, marked 'tool:');
-* ir: VSS 2.20% (15.4 mV) at the fill FIFO's columns against 2.0%, VDD
-  passes. A trial with M7 straps at 2.7 um over every FIFO macro left 42
+* ir: VDD 2.18% (15.3 mV) at u_slice1 and VSS 2.15% (15.0 mV) at
+  u_slice2 against 2.0%, with each slice drawing its own run's 34.4 mW at
+  its supply point. A first run made before the slice's own run was in the
+  build left the slices unloaded and read VSS 2.20% at the fill FIFO's
+  columns. A trial with M7 straps at 2.7 um over every FIFO macro left 42
   V6 spacing faults at the gaps between stacked macros and was not kept.
   Its VSS drop was 2.02%, with the worst cell moved to (72, 320) um, by
   the leg's north edge, where the bump row at y = 325 um leaves its pads
@@ -82,8 +95,17 @@ constrained, exceptions) pass in both modes at every corner: worst setup
   without faults at the macro gaps, and a bump row that reaches the leg's
   north end.
 
-Not run or not passed among the own checks: the combined drop (2.46% with
-the top's VSS), the placed instance count (150,984, +16.1%) and the top's
+Among the own checks, the combined drop (2.41% on each rail with the top's
+figures), the placed instance count (150,984, +16.1%) and the top's
 clock skew (49.5 ps at SS) and latency (680.7 ps) fail; flat timing, the
 shift simulation of all 16 chains (22,990 flops) and the four-state reset
-check pass on the final netlists.
+check pass on the final netlists. The maps of this run, before any repair
+of the top, are below.
+
+.. image:: r13_top_ir_before_VDD.png
+   :width: 320
+   :alt: VDD drop of the top before repair, worst at slice 1
+
+.. image:: r13_top_ir_before_VSS.png
+   :width: 320
+   :alt: VSS drop of the top before repair, worst at slice 2
