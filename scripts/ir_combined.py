@@ -211,7 +211,8 @@ def read_report(path, name):
     if report.get("name") != name:
         raise Failed(f"{path} is a report of {report.get('name')!r}, not of {name!r}")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    # An open check ran and failed on a listed item, which still gives figures
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise Failed(f"{path}: the ir check did not run ({check.get('status') if check else 'absent'})")
     drops = {}
     for item in check.get("items", []):
