@@ -74,7 +74,9 @@ set grid_style       top
 set rail_width       0.018
 set strap_m5         {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+# M7 at 5.4 um: at 10.8 um the slices' supply points dropped 2.18% on VDD
+# and 2.15% on VSS, and the FIFO columns 2.20% on VSS (run R13)
+set strap_m7         {width 0.544 spacing 0.256 pitch 5.4 offset 2.0}
 set fifo_strap_m5    {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 
 # Bumps sit on a 50 um grid, VDD and VSS in a checkerboard. M8 and M9 carry
