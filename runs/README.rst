@@ -25,4 +25,5 @@ R10    top fences trial, not kept     7e55b06    groute    +14.6     0         -
 R11    slice IR repair, whole run     40378c0    final     +35.1     0         -0.8 FF        0              0                  8,181.1 core
 R12    slice hold ECO, whole run      a631019    final     +35.0     0         +10.8 FF       0              0                  8,181.1 core
 R13    top routed, whole run          ffda35c    final     +37.1     0         +14.4 FF       16, free       0                  115,919.3 core
+R14    top IR repair, whole run       62f2234    final     +5.8      0         +6.6 FF        44, free       0                  115,919.3 core
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
