@@ -26,4 +26,5 @@ R11    slice IR repair, whole run     40378c0    final     +35.1     0         -
 R12    slice hold ECO, whole run      a631019    final     +35.0     0         +10.8 FF       0              0                  8,181.1 core
 R13    top routed, whole run          ffda35c    final     +37.1     0         +14.4 FF       16, free       0                  115,919.3 core
 R14    top IR repair, whole run       62f2234    final     +5.8      0         +6.6 FF        44, free       0                  115,919.3 core
+R15    top bench at four lanes        239a309    RTL       n/a       n/a       n/a            n/a            n/a                500 rows / kcycle
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============

@@ -140,6 +140,10 @@ constraints before the parasitics, so its report reads +13.1 ps of hold at
 FF where sign-off reads +10.8 ps. The router's 14 uncounted shorts between
 the M5 straps and the kept-position blockages remain as in R11.
 
+The whole sign-off was run again on the same slice from the main checkout
+at commit 707f3fe, with the die-area goal added: SIGNOFF PASS, 28 checks,
+and the figures in runs/signoff.csv unchanged.
+
 The routed slice of this run is shown below; the top of run R13 was built
 on it, and flat timing there read +24.8 ps of setup at SS and +13.1 ps of
 hold at FF across the slices.

@@ -45,6 +45,16 @@ shift timing is 4 ns on each side with 1 ns of hold. A hold ECO in shift
 mode was tried and taken out: it put hold buffers on the update inputs,
 timed at 10 ns, and left functional setup 49.3 ps short at SS.
 
+Scan. The top's shift simulation, run for the first time on the placed
+top, flushed fifteen chains at their recorded lengths and stopped in chain
+8 after 27 flip-flops: the scan order had dealt one flip-flop to two
+chains, because a lane's share could fall below zero. The order now deals
+every flip-flop once and stops otherwise, and the shift simulation on the
+final netlists passes on all sixteen chains (22,990 flip-flops). The net
+that each scan_out port leaves at the stitch, still driven by a slice,
+had kept the port's name, which sign-off read as a crossing into the port;
+such nets are renamed.
+
 Slew. The scan enable tree, held fixed since the stitch, and the scan
 mode's inverted net, a case-analysis constant, were left out of repair and
 came out of routing with 144 and 73 pins over the slew limit. The tree is

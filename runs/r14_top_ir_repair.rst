@@ -51,8 +51,13 @@ peaks at the FIFO columns in the west leg, and the combined check passes
 trees and the routes: setup fell from +37.1 to +5.8 ps at SS, hold from
 +14.4 to +6.6 ps at FF, and the own check's clock skew of clk rose from
 49.5 to 75.5 ps at SS. Flat timing, the shift simulation of all sixteen
-chains and the placed instance count (152,777) were run again on this
-layout.
+chains and the own checks of the final layout were run again on this
+layout: flat timing passes in both modes at SS and FF (setup +11.7 ps at
+SS, hold +13.1 ps at FF), the shift simulation passes on all sixteen chains
+(22,990 flip-flops), channels stay at 5.56 um and SLVT at 4.1%, and the
+placed instance count (152,777, +17.5%) and the clock skew fail as listed.
+The four-state reset check was not run again on this layout; it passed on
+the netlist of commit ffda35c.
 
 .. code-block:: text
 
