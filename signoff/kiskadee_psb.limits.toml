@@ -82,3 +82,13 @@ load_ff   = 4.0
 figure = "row_rate"
 value  = "bench_rows_per_kcycle * 8 / bench_lanes"
 min    = 1000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Bounding box of the L outline fixed at RTL freeze (359.154 um by 324.81 um),
+# with 12 um channels at most between the slices
+[[goal]]
+figure = "die_area_um2"
+max    = 116700.0

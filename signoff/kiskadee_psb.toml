@@ -143,13 +143,3 @@ reason = "reset pins released by the two-stage reset synchronizers of each domai
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
-
-# ----------------------------------------------------------------------------
-# Goals fixed at RTL freeze
-# ----------------------------------------------------------------------------
-
-# The die's bounding box, 359.154 um by 324.81 um, of the L outline
-# (specification, Main sizes)
-[[goal]]
-figure = "die_area_um2"
-max    = 116657.0

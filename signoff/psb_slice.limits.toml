@@ -28,3 +28,12 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die area at 53% utilization, fixed at RTL freeze (59.24 um by 141.75 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 8400.0

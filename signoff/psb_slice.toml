@@ -74,12 +74,3 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
-
-# ----------------------------------------------------------------------------
-# Goals fixed at RTL freeze
-# ----------------------------------------------------------------------------
-
-# The outline that 53% utilization gives (specification, Main sizes)
-[[goal]]
-figure = "die_area_um2"
-max    = 8397.0
