@@ -31,6 +31,15 @@ proc read_stage_constraints {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Port delays take the registers' mean clock arrival as the constraints are
+# read, so they are read again once the extracted parasitics are in, and the
+# parasitics once more after them, since set_load replaces the port loads.
+proc read_stage_parasitics {spef} {
+    read_spef $spef
+    read_stage_constraints
+    read_spef $spef
+}
+
 proc load_stage_corners {stage} {
     global level_dir timing_corners
     read_db $level_dir/$stage.odb

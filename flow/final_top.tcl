@@ -34,7 +34,7 @@ write_verilog -include_pwr_gnd $level_dir/final_pg.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
+read_stage_parasitics $level_dir/final.spef
 
 report_stage_timing final
 report_clock_tree final

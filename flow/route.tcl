@@ -45,7 +45,7 @@ save_stage 12_route
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/12_route.spef
-read_spef $level_dir/12_route.spef
+read_stage_parasitics $level_dir/12_route.spef
 report_stage_timing 12_route
 report_clock_tree 12_route
 check_clock_slew 12_route

@@ -53,7 +53,7 @@ save_stage 12_route_top
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/12_route_top.spef
-read_spef $level_dir/12_route_top.spef
+read_stage_parasitics $level_dir/12_route_top.spef
 report_stage_timing 12_route_top
 report_clock_tree 12_route_top
 report_block_clocks 12_route_top

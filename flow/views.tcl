@@ -31,6 +31,11 @@ if {$view eq "abstract"} {
     }
     set ::clock_tree_built 1
     read_constraints
+
+    # Read again once the parasitics are in, since the port delays take the
+    # registers' mean clock arrival as they are read
+    read_spef $level_dir/final.spef
+    read_constraints
     read_spef $level_dir/final.spef
     write_timing_model -library_name ${design_name}_$view $level_dir/${design_name}_$view.lib
 }
