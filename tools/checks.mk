@@ -275,6 +275,6 @@ check-own-faults-flat:
 # ----------------------------------------------------------------------------
 
 BENCH_TOP        ?= psb_tb
-SIM_POPPY_RANDOM  = --two-state=random:$$seed --two-state-module kiskadee_psb
-SIM_POPPY_RUN     = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
+SIM_RANDOM_STATE  = --two-state=random:$$seed --two-state-module kiskadee_psb
+SIM_FOUR_STATE_RUN     = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_JOBS) \
                     -f $(BENCH_BUILD)/sim/files.f --top $(BENCH_TOP) --seed $$seed $$random

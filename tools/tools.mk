@@ -22,7 +22,7 @@ export ROUTER_SETTINGS
 STAMP = $(PYTHON) scripts/content_stamp.py
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: synth-slice synth-top eqcheck-slice cells-slice views FORCE
+.PHONY: synth-slice synth-top equiv-slice cells-slice views FORCE
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -131,7 +131,7 @@ SLICE_EQ_DIR      = $(BUILD)/psb_slice/eqcheck
 # runs in the real folder with copies of its inputs one level down. The
 # netlist copy loses its scan outputs as the reference does. An x that the
 # reference's findings name (a case without default) may take any value.
-eqcheck-slice: $(SLICE_EQ_NETLIST) $(BUILD)/psb_slice/synth.v
+equiv-slice: $(SLICE_EQ_NETLIST) $(BUILD)/psb_slice/synth.v
 	@rm -rf $(SLICE_EQ_DIR)
 	@mkdir -p $(SLICE_EQ_DIR)/in
 	cp $(BUILD)/psb_slice/synth/reference.v $(BUILD)/psb_slice/synth/reference.v.boxes $(SLICE_EQ_DIR)/in/
@@ -159,7 +159,7 @@ eqcheck-slice: $(SLICE_EQ_NETLIST) $(BUILD)/psb_slice/synth.v
 	   echo "log_file: eqcheck.log"; } > $(SLICE_EQ_DIR)/job.yaml
 	cd "$$(realpath $(SLICE_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; \
-	    [ $$status -eq 0 ] || { echo "eqcheck-slice: exit $$status, not proved"; exit 1; }
+	    [ $$status -eq 0 ] || { echo "equiv-slice: exit $$status, not proved"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Macro power views
