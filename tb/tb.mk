@@ -2,8 +2,8 @@
 # tb.mk    Top-level testbench runs in both simulators
 # ============================================================================
 
-# The four-state simulator's command line, SIM_POPPY_RUN and
-# SIM_POPPY_RANDOM, comes from the tool include.
+# The four-state simulator's command line, SIM_FOUR_STATE_RUN and
+# SIM_RANDOM_STATE, comes from the tool include.
 SIM_VERILATOR       ?= verilator
 SIM_VERILATOR_FLAGS ?= --binary --timing -Wno-fatal --timescale 1ns/1ps
 
@@ -69,9 +69,9 @@ bench-sim: $(BENCH_BUILD)/sim/files.f
 	  number=$$((number + 1)); \
 	  log=$(BENCH_BUILD)/sim/run$$number.log; \
 	  seed=$$(echo "$$arguments" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); seed=$${seed:-1}; \
-	  random=""; case "$$arguments" in *rand+reset+2*) random="$(SIM_POPPY_RANDOM)";; esac; \
+	  random=""; case "$$arguments" in *rand+reset+2*) random="$(SIM_RANDOM_STATE)";; esac; \
 	  start=$$(date +%s%N); \
-	  $(SIM_POPPY_RUN) $$arguments $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  $(SIM_FOUR_STATE_RUN) $$arguments $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 	  time=$$((($$(date +%s%N) - start) / 1000000)); total=$$((total + time)); \
 	  last=$$(grep -v '^$$' $$log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
