@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks_final.mk
 include flow/ir.mk
+include flow/handoff.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk
