@@ -10,6 +10,29 @@ read_db $level_dir/final.odb
 
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $level_dir/$design_name.lef
+
+    # The writer blocks the die's bounding box on every layer. An L outline
+    # leaves its notch to the neighbour, so the blockages take the outline.
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
+        format "%.3f %.3f" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
+    }]
+    if {[llength $outline] > 4} {
+        set box [$block getDieArea]
+        set full [format {RECT\s+0 0 %g %g ;} [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        set file [open $level_dir/$design_name.lef]
+        set text [read $file]
+        close $file
+        set count [regsub -all $full $text "POLYGON [join $outline { }] ;" text]
+        if {!$count} {
+            error "abstract: no blockage over the whole box to replace by the outline"
+        }
+        set file [open $level_dir/$design_name.lef w]
+        puts -nonewline $file $text
+        close $file
+        puts "abstract: $count blockages follow the outline of [llength $outline] corners"
+    }
 } else {
     # The view is written from the constraints less their driving cells, which
     # would count into every arc of the view and hide hold at the top.
