@@ -212,7 +212,8 @@ Interface, BIST at the ports).
 The parameter ``LANES`` (8 or 4) sets the adder lanes of each slice. The
 delivered block is built at 8, which accepts one row a cycle. At 4 a row
 takes two cycles and the row rate halves (run R15). Any other value is
-stopped by an assertion of the slot manager in simulation. Changing it needs a new build of both levels.
+stopped by an assertion of the slot manager in simulation. Changing it
+needs a new build of both levels.
 
 9 Usage rules
 =============
