@@ -80,9 +80,9 @@ set_output_delay {*}$core_clock -min 0   $bist_outputs
 # Scan chain pins (clk and noc_clk)
 # ----------------------------------------------------------------------------
 
-# Static in this mode. Chains 0 to 13 run through core registers into the
-# slices and are timed on clk. Chains 14 and 15 hold the NoC registers alone,
-# so their pins are timed on noc_clk.
+# Static in this mode. Chains 0 to 13 enter the slices at scan_in and leave
+# through core registers at scan_out, so their pins are timed on clk. Chains
+# 14 and 15 hold the NoC registers alone, so their pins are timed on noc_clk.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 14} {incr chain} {
@@ -101,6 +101,16 @@ set_input_delay {*}$noc_clock -max 500 $noc_scan_in
 set_input_delay {*}$noc_clock -min 0   $noc_scan_in
 set_output_delay {*}$noc_clock -max 500 $noc_scan_out
 set_output_delay {*}$noc_clock -min 0   $noc_scan_out
+
+# Chains 0 to 13 run from the west edge straight into the slices' scan_in
+# pins, up to 480 um away. Those paths are false for setup in this mode.
+# Inside a slice each scan_in pin reaches only the SI pin of its chain's
+# first scan flop, which takes SI only while scan_en is high, and scan_en is
+# held 0 above. The timer keeps SI checks under that case analysis, and the
+# slices' views carry them to their scan_in pins. Hold stays checked, as for
+# every clocked port. In shift the same paths are timed against the tester's
+# 4 ns at 100 MHz.
+set_false_path -setup -from $core_scan_in
 
 # ----------------------------------------------------------------------------
 # Fill link (noc_clk)

@@ -102,26 +102,34 @@ set extra_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 # ----------------------------------------------------------------------------
 
 # Chains never mix the core and NoC clock trees, so chains 14 and 15 hold
-# the NoC flip-flops alone, and the slice chains that their scan inputs fed
-# in the netlist move behind the core chains of the same slice. The other
-# chains run through top flip-flops of the core tree into their slice chains.
+# the NoC flip-flops alone. The netlist wires chains 0 to 13 from their scan
+# inputs straight into the slice chains, and chains 12 and 13 on through a
+# second chain of u_slice3. The stitch keeps that wiring and puts the core
+# flip-flops behind the slice chains, ahead of scan_out.
 set scan_chain_plan      {{clk 14 0} {noc_clk 2 14}}
 set scan_block_domain    clk
 
-# The flops nearest the scan pins open and close every chain, and chains
-# that run through a slice keep some top flops of their own, so that no
-# scan port path crosses the floorplan to a slice in one hop. The chains of
-# u_slice3 need 64 of them to keep their lanes under scan_hop_max.
+# The flops nearest the scan pins close every chain, and open the NoC
+# chains as well. A chain through a slice is given room for about
+# scan_min_flops top flops behind it, so that no slice's scan output
+# crosses the floorplan to a port in one hop. The chains of u_slice3 need
+# 64 to keep their lanes under scan_hop_max.
 set scan_escort_flops    4
 set scan_min_flops       64
 
-# Chains that run through slices follow a corridor from the scan pins down
-# the west leg and east along the spine. Every such chain runs the whole
-# corridor and back in lanes of its own, and hangs its slice chains in where
-# it passes them. A stitch with a hop longer than scan_hop_max stops. In the
-# first placement of this design a 505 um hop arrived 28 ps late, at about
-# 1.4 ps/um of repeated wire, so 150 um leaves over half the cycle for the
-# start flop's own loads.
+# Behind its slice chains a chain follows a corridor from the scan pins down
+# the west leg and east along the spine. It runs out to the far end and back
+# to the pins in lanes of its own, and between the pins and its slice it
+# takes the flops of both lanes on the way back. A stitch with a hop longer
+# than scan_hop_max stops. In the first placement of this design a 505 um
+# hop arrived 28 ps late, at about 1.4 ps/um of repeated wire, so 150 um
+# leaves over half the cycle for the start flop's own loads.
+#
+# The hops from a scan input into a slice (up to about 480 um) and between
+# two slice chains are the netlist's and are reported apart, outside this
+# limit. The functional constraints exclude the first from setup, with the
+# case analysis on scan_en as their proof, and shift times it against the
+# tester's 4 ns.
 set scan_corridor        {{50.0 30.0} {358.0 30.0}}
 set scan_hop_max         150.0
 set scan_flop_pattern    {^DFF(H|L)QNx([123])_ASAP7_75t_(R|L|SL)$}

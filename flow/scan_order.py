@@ -16,11 +16,21 @@ import settings  # noqa: E402
 BAND = 2.16
 
 
+def serpentine(flops, outward):
+    """Band by band along the axis, across each band in turns."""
+    rows = {}
+    for flop in flops:
+        rows.setdefault(int(flop["along"] // BAND), []).append(flop)
+    order = []
+    for rank, band in enumerate(sorted(rows, reverse=not outward)):
+        order.extend(sorted(rows[band], key=lambda f: f["across"], reverse=bool(rank % 2)))
+    return order
+
+
 def strip_order(flops, origin, far):
     """Out from the scan pins toward the far end of the strip on one side of
     its axis and back on the other, in serpentine bands across the axis, so
-    that a chain starts and ends near its pins. A block chain is hung in at
-    the far end, where the block's scan pins are."""
+    that a chain starts and ends near its pins."""
     if not flops:
         return [], []
     ax, ay = far[0] - origin[0], far[1] - origin[1]
@@ -31,17 +41,7 @@ def strip_order(flops, origin, far):
         flop["along"], flop["across"] = dx * ux + dy * uy, -dx * uy + dy * ux
     flops = sorted(flops, key=lambda f: f["across"])
     half = len(flops) // 2
-
-    def bands(part, outward):
-        rows = {}
-        for flop in part:
-            rows.setdefault(int(flop["along"] // BAND), []).append(flop)
-        order = []
-        for rank, band in enumerate(sorted(rows, reverse=not outward)):
-            order.extend(sorted(rows[band], key=lambda f: f["across"], reverse=bool(rank % 2)))
-        return order
-
-    return bands(flops[:half], True), bands(flops[half:], False)
+    return serpentine(flops[:half], True), serpentine(flops[half:], False)
 
 
 def project(point, corridor):
@@ -68,16 +68,18 @@ def project(point, corridor):
 
 
 def corridor_order(members, chains, corridor):
-    """Each chain runs out along the corridor to its far end and back, and
-    its block chains hang in on the way back where the corridor passes the
-    block. In every band along the corridor the flops are dealt across it in
-    lanes, one lane for each way of each chain, in proportion to what each
-    chain still takes, so that no chain leaves the corridor for long."""
+    """Each chain leaves its last block chain along the corridor to the far
+    end and comes back to the scan pins. In every band along the corridor
+    the flops are dealt across it in lanes, one lane for each way of each
+    chain, in proportion to what each chain still takes, so that no chain
+    leaves the corridor for long. Between the pins and the block a chain
+    passes once, so there it takes the flops of both its lanes on the way
+    back."""
     for flop in members:
         flop["along"], flop["across"] = project((flop["x"], flop["y"]), corridor)
     lanes = [(chain, "out") for chain in chains] + [(chain, "back") for chain in reversed(chains)]
     for chain in chains:
-        chain["reach"] = project(chain["blocks"][0]["place"], corridor)[0]
+        chain["reach"] = project(chain["blocks"][-1]["place"], corridor)[0]
         chain["out"], chain["back"] = [], []
     total = sum(c["quota"] for c in chains) or 1
     weight = {id(chain): chain["quota"] / total / 2 for chain in chains}
@@ -110,31 +112,37 @@ def corridor_order(members, chains, corridor):
         sys.exit("scan order: the corridor dealt a flop twice or left one out")
 
     for chain in chains:
-        back = chain["back"][::-1]
-        turn = next((k for k, f in enumerate(back) if f["along"] <= chain["reach"]), len(back))
-        chain["before"] = chain["out"] + back[:turn]
-        chain["after"] = back[turn:]
+        beyond = [f for f in chain["out"] if f["along"] >= chain["reach"]]
+        short = [f for f in chain["out"] if f["along"] < chain["reach"]]
+        chain["before"] = []
+        chain["after"] = serpentine(beyond, True) + serpentine(chain["back"] + short, False)
 
 
 def hops(chain, pins_in, pins_out):
-    """Lengths of every hop of a chain, ports and block pins included."""
-    points = [("scan input", pins_in)] + [(f["name"], (f["x"], f["y"])) for f in chain["before"]]
+    """Lengths of every hop of a chain, ports and block pins included. A hop
+    from a port or a block into a block is wired by the netlist, not by the
+    stitch, and is marked so."""
+    points = [("scan input", pins_in, "port")] + [(f["name"], (f["x"], f["y"]), "flop") for f in chain["before"]]
     for unit in chain["blocks"]:
-        points.append((unit["block"], unit["place"]))
-    points += [(f["name"], (f["x"], f["y"])) for f in chain["after"]] + [("scan output", pins_out)]
-    return [(abs(a[1][0] - b[1][0]) + abs(a[1][1] - b[1][1]), a[0], b[0]) for a, b in zip(points, points[1:])]
+        points.append((f"{unit['block']} {unit['in']}", unit["place"], "block"))
+    points += [(f["name"], (f["x"], f["y"]), "flop") for f in chain["after"]] + [("scan output", pins_out, "port")]
+    return [(abs(a[1][0] - b[1][0]) + abs(a[1][1] - b[1][1]), a[0], b[0], a[2] != "flop" and b[2] == "block")
+            for a, b in zip(points, points[1:])]
 
 
-def keep_off_first_stage(chain):
-    """A chain must not end on a synchronizer's first stage, nor hand over
-    from one to a block: swap the last flop with the nearest one before it
-    that is not a first stage."""
-    if chain and chain[-1]["first_stage"]:
+def keep_off_unfit_end(chain):
+    """A chain must not end on a synchronizer's first stage, nor on a flop
+    whose output already reaches a port: swap the last flop with the
+    nearest one before it that is neither."""
+    def fit(flop):
+        return not flop["first_stage"] and not flop["drives_port"]
+
+    if chain and not fit(chain[-1]):
         for k in range(len(chain) - 2, -1, -1):
-            if not chain[k]["first_stage"]:
+            if fit(chain[k]):
                 chain[k], chain[-1] = chain[-1], chain[k]
                 return
-        raise SystemExit("scan order: a chain holds only synchronizer first stages")
+        raise SystemExit("scan order: no flop of a chain can end it")
 
 
 def read_table(path):
@@ -143,8 +151,8 @@ def read_table(path):
 
 
 def block_units(ports, level_dir):
-    """Chains of placed blocks, keyed by the top scan input that feeds them,
-    with their lengths from each block's own chain record."""
+    """Block chains in the order that the netlist wires them behind each top
+    scan input, with their lengths from each block's own chain record."""
     units = {}
     for row in ports:
         if row["block"] == "-":
@@ -153,10 +161,9 @@ def block_units(ports, level_dir):
         record = level_dir.parent / master / "chains.json"
         lengths = {c["index"]: len(c["flops"]) for c in json.loads(record.read_text())} if record.exists() else {}
         index = int(row["pin"].split("[")[1].rstrip("]"))
-        units[int(row["index"])] = {"block": row["block"], "in": row["pin"],
-                                    "out": row["pin"].replace("scan_in", "scan_out"),
-                                    "length": lengths.get(index, 0),
-                                    "place": (float(row["block_x"]), float(row["block_y"]))}
+        units.setdefault(int(row["index"]), []).append(
+            {"block": row["block"], "in": row["pin"], "out": row["pin"].replace("scan_in", "scan_out"),
+             "length": lengths.get(index, 0), "place": (float(row["block_x"]), float(row["block_y"]))})
     return units
 
 
@@ -170,8 +177,8 @@ def main():
 
     values = settings.load(args.settings)
     out = pathlib.Path(args.out)
-    flops = [dict(row, x=float(row["x"]), y=float(row["y"]), first_stage=row["first_stage"] == "1")
-             for row in read_table(args.flops)]
+    flops = [dict(row, x=float(row["x"]), y=float(row["y"]), first_stage=row["first_stage"] == "1",
+                  drives_port=row["drives_port"] == "1") for row in read_table(args.flops)]
     ports = read_table(args.ports)
     units = block_units(ports, out)
     pins = {int(row["index"]): ((float(row["in_x"]) + float(row["out_x"])) / 2,
@@ -189,20 +196,19 @@ def main():
         names = [f["name"] for f in domains[""][:10]]
         raise SystemExit(f"scan order: {len(domains[''])} flip-flops have no clock, such as {names}")
 
-    # Chains of each domain, and the block chains that each one carries
+    # Chains of each domain, and the block chains that the netlist puts on them
     plan = []
     block_domain = values["scan_block_domain"]
     for spec in settings.tcl_list(values["scan_chain_plan"]):
         domain, count, first = spec.split()
         for k in range(int(first), int(first) + int(count)):
-            own = [units.pop(k)] if k in units and domain == block_domain else []
+            own = units.pop(k, [])
+            if own and domain != block_domain:
+                raise SystemExit(f"scan order: the netlist runs {domain} chain {k} into {own[0]['block']},"
+                                 f" whose chains are on {block_domain}")
             plan.append({"index": k, "domain": domain, "blocks": own})
-    for index, unit in sorted(units.items()):
-        hosts = [c for c in plan if c["domain"] == block_domain and c["blocks"]
-                 and c["blocks"][0]["block"] == unit["block"]]
-        if not hosts:
-            raise SystemExit(f"scan order: no {block_domain} chain can carry the chain of {unit['block']}")
-        min(hosts, key=lambda c: len(c["blocks"]))["blocks"].append(unit)
+    if units:
+        raise SystemExit(f"scan order: block chains behind scan inputs {sorted(units)}, which no chain plans")
 
     chains = []
     for domain in sorted({c["domain"] for c in plan}):
@@ -228,6 +234,9 @@ def main():
         for k in sorted(range(len(mine)), key=lambda k: -room[k])[:len(members) - sum(quotas)]:
             quotas[k] += 1
         along_corridor = bends and all(c["blocks"] for c in mine)
+        if any(c["blocks"] for c in mine) and not along_corridor:
+            raise SystemExit(f"scan order: {domain} chains run into blocks, which needs a scan_corridor"
+                             f" and a block chain on every {domain} chain")
         if along_corridor:
             centre = (sum(pins[c["index"]][0] for c in mine) / len(mine),
                       sum(pins[c["index"]][1] for c in mine) / len(mine))
@@ -240,18 +249,20 @@ def main():
             if not along_corridor:
                 part = members[start:start + quota]
                 start += quota
-                if chain["blocks"]:
-                    far = chain["blocks"][0]["place"]
-                else:
-                    far = max(((f["x"], f["y"]) for f in part), key=lambda p: math.dist(p, origin), default=origin)
+                far = max(((f["x"], f["y"]) for f in part), key=lambda p: math.dist(p, origin), default=origin)
                 chain["before"], chain["after"] = strip_order(part, origin, far)
+
+            # A chain into blocks takes its top flops behind them, so its
+            # escorts close it alone.
             guard = sorted(guards.get(chain["index"], []), key=lambda f: math.dist((f["x"], f["y"]), origin))
-            chain["before"] = guard[:len(guard) // 2] + chain["before"]
-            chain["after"] = chain["after"] + guard[len(guard) // 2:][::-1]
-            if not chain["blocks"]:
-                chain["before"], chain["after"] = chain["before"] + chain["after"], []
-            keep_off_first_stage(chain["before"])
-            keep_off_first_stage(chain["after"])
+            if chain["blocks"]:
+                chain["after"] = chain["after"] + guard[::-1]
+            else:
+                chain["before"] = guard[:len(guard) // 2] + chain["before"] + chain["after"] \
+                    + guard[len(guard) // 2:][::-1]
+                chain["after"] = []
+            keep_off_unfit_end(chain["before"])
+            keep_off_unfit_end(chain["after"])
             chains.append(chain)
     if domains:
         raise SystemExit(f"scan order: no chains planned for clock domains {sorted(domains)}")
@@ -260,8 +271,11 @@ def main():
     # Hop lengths at the first placement
     ends = {int(row["index"]): ((float(row["in_x"]), float(row["in_y"])), (float(row["out_x"]), float(row["out_y"])))
             for row in ports}
-    worst = max((hop + (chain["index"],) for chain in chains for hop in hops(chain, *ends[chain["index"]])),
-                default=(0.0, "-", "-", -1))
+    every = [hop[:3] + (chain["index"], hop[3]) for chain in chains for hop in hops(chain, *ends[chain["index"]])]
+    wired = max((hop for hop in every if hop[4]), default=None)
+    if wired:
+        print(f"scan order: longest netlist hop {wired[0]:.1f} um in chain {wired[3]}, {wired[1]} to {wired[2]}")
+    worst = max((hop for hop in every if not hop[4]), default=(0.0, "-", "-", -1))
     print(f"scan order: longest hop {worst[0]:.1f} um in chain {worst[3]}, {worst[1]} to {worst[2]}")
     if worst[0] > longest:
         raise SystemExit(f"scan order: a hop of {worst[0]:.1f} um exceeds scan_hop_max of {longest:.1f} um")
@@ -278,7 +292,7 @@ def main():
             names = " ".join("{" + name + "}" for name in chain["before"])
             tcl.write(f"stitch_flops {chain['index']} {{{names}}}\n")
             for unit in chain["blocks"]:
-                tcl.write(f"hang_block {chain['index']} {{{unit['block']}}} {{{unit['in']}}} {{{unit['out']}}}\n")
+                tcl.write(f"follow_block {chain['index']} {{{unit['block']}}} {{{unit['in']}}} {{{unit['out']}}}\n")
             names = " ".join("{" + name + "}" for name in chain["after"])
             tcl.write(f"extend_chain {chain['index']} {{{names}}}\n")
             tcl.write(f"end_chain {chain['index']}\n")

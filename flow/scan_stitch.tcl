@@ -20,8 +20,30 @@ foreach clock [all_clocks] {
     }
 }
 
+# Flops whose output already reaches a port, through buffers and inverters,
+# are marked so that no chain ends on one. The wire to scan_out would slow
+# that port's own path, and repair cannot upsize a scan flop (dont_use).
+proc reaches_port {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 16} {
+        return 0
+    }
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [reaches_port [$output getNet] [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set table [open $level_dir/flops.tsv w]
-puts $table "name\tx\ty\tdomain\tfirst_stage"
+puts $table "name\tx\ty\tdomain\tfirst_stage\tdrives_port"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master findMTerm SI] eq "NULL"} continue
@@ -31,9 +53,9 @@ foreach inst [$block getInsts] {
         error "scan stitch: $name is clocked by $clocks"
     }
     set box [$inst getBBox]
-    puts $table [format "%s\t%.3f\t%.3f\t%s\t%d" $name \
+    puts $table [format "%s\t%.3f\t%.3f\t%s\t%d\t%d" $name \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-        $clocks [string match $sync_first_stage $name]]
+        $clocks [string match $sync_first_stage $name] [reaches_port [[$inst findITerm QN] getNet]]]
 }
 close $table
 
@@ -48,27 +70,68 @@ proc centre_of {box} {
     format "%.3f\t%.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Block inputs on a net, directly or behind buffers that placement put on it
+proc block_inputs {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend found {*}[block_inputs [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+# One row for each block chain, in chain order, as the netlist wires the
+# chains from the scan inputs. The stitch keeps these connections.
 set table [open $level_dir/scan_ports.tsv w]
 puts $table "index\tin_x\tin_y\tout_x\tout_y\tblock\tmaster\tpin\tblock_x\tblock_y"
+set reached {}
 foreach bterm [$block getBTerms] {
     if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} continue
     set out_term [$block findBTerm "$scan_out_port\[$index\]"]
     set ports "$index\t[centre_of [$bterm getBBox]]\t[centre_of [$out_term getBBox]]"
-    set found 0
-    if {[$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-                puts $table "$ports\t[$inst getName]\t[[$inst getMaster] getName]\t[[$iterm getMTerm] getName]\t[centre_of [$iterm getBBox]]"
-                set found 1
-            }
+    set net [$bterm getNet]
+    set rows 0
+    while {$net ne "NULL"} {
+        set inputs [block_inputs $net]
+        if {[llength $inputs] == 0} break
+        if {[llength $inputs] > 1} {
+            error "scan stitch: chain $index leads into [llength $inputs] block scan inputs from [$net getName]"
         }
+        set iterm [lindex $inputs 0]
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {"[$inst getName]/$pin" in $reached} {
+            error "scan stitch: chain $index reaches [$inst getName] $pin a second time"
+        }
+        lappend reached "[$inst getName]/$pin"
+        puts $table "$ports\t[$inst getName]\t[[$inst getMaster] getName]\t$pin\t[centre_of [$iterm getBBox]]"
+        incr rows
+        set net [[$inst findITerm [string map [list $scan_in_port $scan_out_port] $pin]] getNet]
     }
-    if {!$found} {
+    if {!$rows} {
         puts $table "$ports\t-\t-\t-\t-\t-"
     }
 }
 close $table
+
+# Every block scan input must lie on a chain from a scan port
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp "^$scan_in_port\\\[" $pin] && "[$inst getName]/$pin" ni $reached} {
+            error "scan stitch: [$inst getName] $pin is on no chain from a scan input port"
+        }
+    }
+}
 
 run_python scan_order.py --settings $flow_dir/$level.cfg.tcl --flops $level_dir/flops.tsv \
     --ports $level_dir/scan_ports.tsv --out $level_dir
@@ -87,10 +150,15 @@ proc output_net {inst} {
 }
 
 # A chain starts on the net of its scan input port and runs through its
-# flops; tail holds the net that the chain has reached.
+# flops; tail holds the net that the chain has reached. A port that the
+# netlist leaves unread gets a net of its own name.
 proc stitch_flops {index names} {
     global block scan_in_port tail
-    set tail($index) [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+    set bterm [$block findBTerm "$scan_in_port\[$index\]"]
+    if {[$bterm getNet] eq "NULL"} {
+        $bterm connect [odb::dbNet_create $block [$bterm getName]]
+    }
+    set tail($index) [$bterm getNet]
     extend_chain $index $names
 }
 
@@ -105,14 +173,17 @@ proc extend_chain {index names} {
     set tail($index) $net
 }
 
-# A block's chain joins at its scan input and goes on from its scan output.
-proc hang_block {index name in_pin out_pin} {
+# A block's chain stays wired as in the netlist, which must already bring
+# the chain to its scan input. The chain goes on from its scan output.
+proc follow_block {index name in_pin out_pin} {
     global block tail
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm $in_pin]
-    $iterm disconnect
-    $iterm connect $tail($index)
-    set tail($index) [[$inst findITerm $out_pin] getNet]
+    set wired [lmap iterm [block_inputs $tail($index)] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    if {[list $name $in_pin] ni $wired} {
+        error "scan stitch: chain $index does not reach $name $in_pin as the netlist wires it"
+    }
+    set tail($index) [[[$block findInst $name] findITerm $out_pin] getNet]
 }
 
 # The chain ends on the scan output port of its index. The tie that drove the

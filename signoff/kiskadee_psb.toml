@@ -81,9 +81,9 @@ lib  = { slow = "build/psb_slice/psb_slice_SS.lib", typical = "build/psb_slice/p
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in[14]", "scan_in[15]", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "scan flops are swapped in after placement, and the stitch drives every scan_out and starts the NoC chains on scan_in[14] and scan_in[15], which the RTL leaves unread"
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -240,6 +240,15 @@ module kiskadee_psb #(
   logic [3:0] slice_mbist_done;
   logic [3:0] slice_mbist_fail;
 
+  // Scan chains 0 to 13 enter the slices straight from scan_in, and the
+  // layout stitches the top's core registers between the slices and
+  // scan_out. Chains 14 and 15 hold the NoC registers alone, so u_slice3
+  // runs its chains 0 and 1 on into its chains 2 and 3.
+  logic [1:0] slice3_scan_link;
+
+  // Chains are stitched after synthesis
+  assign scan_out[15:14] = 2'b00;
+
   psb_slice u_slice0 (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
@@ -313,8 +322,8 @@ module kiskadee_psb #(
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12]),
+    .scan_in     ({slice3_scan_link, scan_in[13:12]}),
+    .scan_out    ({scan_out[13:12], slice3_scan_link}),
     .mbist_start (slice_mbist_start),
     .mbist_done  (slice_mbist_done[3]),
     .mbist_fail  (slice_mbist_fail[3]),
