@@ -144,6 +144,108 @@ gds-slice:   $(SLICE_DIR)/final.gds
 views-slice: $(SLICE_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/psb_slice_$(corner).lib)
 
 # ============================================================================
+# Slice before the IR repair
+# ============================================================================
+
+# The slice as it stood before the IR repair, for the repair's maps and
+# listing: no strap pairs in the kept positions, and each macro clock buffer
+# at its row's end. It is built from the same netlist in a folder of its own
+# and never touches the slice's own stages. The flow scripts read IR_REPAIR
+# from these recipes alone, so a value given to make cannot reach the slice's
+# own build.
+unexport IR_REPAIR
+
+UNREPAIRED_DIR    := $(BUILD)/psb_slice_unrepaired
+UNREPAIRED_STAGES := $(LAYOUT_STAGES) 10_cts 11_groute 13_fill
+UNREPAIRED_CONFIG := $(UNREPAIRED_DIR)/psb_slice_unrepaired.toml
+UNREPAIRED_OUT    ?= $(BUILD)/signoff/psb_slice-unrepaired
+
+# $(call unrepaired_step,LEVEL,NAME,SCRIPT,INPUT,CONSTRAINTS)
+define unrepaired_step
+	@echo "layout: $(1) unrepaired $(2)"
+	@start=$$(date +%s); \
+	IR_REPAIR=0 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1)_unrepaired BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) \
+	STAGE_INPUT=$(4) SDC_FILE=$(5) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(3) \
+	    > $(BUILD)/$(1)_unrepaired/logs/$(2).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(BUILD)/$(1)_unrepaired/logs/$(2).log; echo "layout: $(1) unrepaired $(2) failed"; exit 1; }; \
+	echo "layout: $(1) unrepaired $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# $(1) level, $(2) stage, $(3) database or netlist it starts from,
+# $(4) constraints, $(5) files that the level adds, $(6) flow script
+define unrepaired_stage
+$(BUILD)/$(1)_unrepaired/$(2).stamp: $(3) $(5) FORCE
+	@mkdir -p $(BUILD)/$(1)_unrepaired/logs
+	@$(PYTHON) flow/settings.py sections flow/$(1).cfg.tcl $(STAGE_SECTIONS_$(2)) \
+	    > $(BUILD)/$(1)_unrepaired/$(2).settings
+	@$(STAMP) $$@ $(3) $(4) $(5) $(BUILD)/$(1)_unrepaired/$(2).settings $(6) $(FLOW_COMMON) \
+	    $(STAGE_TOOLS_$(2)) -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(BUILD)/$(1)_unrepaired/$(2).odb: $(BUILD)/$(1)_unrepaired/$(2).stamp
+	$$(call unrepaired_step,$(1),$(2),$(6),$(3),$(4))
+endef
+
+$(eval $(call unrepaired_stage,psb_slice,1_floorplan,$(SLICE_NETLIST),$(SLICE_SDC),,flow/floorplan.tcl))
+$(foreach stage,$(wordlist 2,$(words $(UNREPAIRED_STAGES)),$(UNREPAIRED_STAGES)),$(eval $(call unrepaired_stage,psb_slice,$(stage),$(UNREPAIRED_DIR)/$(PREVIOUS_$(stage)).odb,$(SLICE_SDC),,flow/$(patsubst $(firstword $(subst _, ,$(stage)))_%,%,$(stage)).tcl)))
+
+# Detailed route and the hold ECO, as in the slice's own route stage
+$(UNREPAIRED_DIR)/12_route.stamp: $(UNREPAIRED_DIR)/11_groute.odb FORCE
+	@mkdir -p $(UNREPAIRED_DIR)/logs
+	@$(PYTHON) flow/settings.py sections flow/psb_slice.cfg.tcl $(STAGE_SECTIONS_12_route) \
+	    > $(UNREPAIRED_DIR)/12_route.settings
+	@$(STAMP) $@ $(UNREPAIRED_DIR)/11_groute.odb $(SLICE_SDC) $(UNREPAIRED_DIR)/12_route.settings flow/route.tcl \
+	    $(FLOW_COMMON) $(STAGE_TOOLS_12_route) -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(UNREPAIRED_DIR)/12_route.odb: $(UNREPAIRED_DIR)/12_route.stamp
+	$(call unrepaired_step,psb_slice,12_route,flow/route.tcl,$(UNREPAIRED_DIR)/11_groute.odb,$(SLICE_SDC))
+	$(call unrepaired_step,psb_slice,12_eco,flow/eco.tcl,$(UNREPAIRED_DIR)/12_route.odb,$(SLICE_SDC))
+
+$(UNREPAIRED_DIR)/final.stamp: $(UNREPAIRED_DIR)/13_fill.odb FORCE
+	@$(PYTHON) flow/settings.py sections flow/psb_slice.cfg.tcl "Timing corners" "Clock tree" "Routing layers" \
+	    > $(UNREPAIRED_DIR)/final.settings
+	@$(STAMP) $@ $(UNREPAIRED_DIR)/13_fill.odb $(SLICE_SDC) $(UNREPAIRED_DIR)/final.settings flow/final.tcl \
+	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(UNREPAIRED_DIR)/final.odb: $(UNREPAIRED_DIR)/final.stamp
+	$(call unrepaired_step,psb_slice,final,flow/final.tcl,$(UNREPAIRED_DIR)/13_fill.odb,$(SLICE_SDC))
+
+$(UNREPAIRED_DIR)/final.def $(UNREPAIRED_DIR)/final.v $(UNREPAIRED_DIR)/final.spef: $(UNREPAIRED_DIR)/final.odb
+
+$(UNREPAIRED_DIR)/final_gds.stamp: $(UNREPAIRED_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(UNREPAIRED_DIR)/final.def flow/gds.py flow/settings.py flow/psb_slice.cfg.tcl \
+	    -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(UNREPAIRED_DIR)/final.gds: $(UNREPAIRED_DIR)/final_gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(UNREPAIRED_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --settings flow/psb_slice.cfg.tcl --out $@ > $(UNREPAIRED_DIR)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(UNREPAIRED_DIR)/logs/gds.log; exit 1; }
+	@tail -n 3 $(UNREPAIRED_DIR)/logs/gds.log
+
+# Sign-off configuration of the unrepaired layout: the slice's own, with its
+# files taken from this folder. The synthesized netlist is shared.
+$(UNREPAIRED_CONFIG): signoff/psb_slice.toml $(UNREPAIRED_DIR)/final.odb
+	sed -e 's|^def *= *"build/psb_slice/final.def"|def   = "$(UNREPAIRED_DIR)/final.def"|' \
+	    -e 's|^gds *= *"build/psb_slice/final.gds"|gds   = "$(UNREPAIRED_DIR)/final.gds"|' \
+	    -e 's|^include .*|&\nname     = "psb_slice-unrepaired"|' \
+	    -e '1i # Made by flow/backend.mk from $<, with the unrepaired layout' $< > $@.tmp
+	@for key in def gds; do \
+	    grep -q "^$$key *= *\"$(UNREPAIRED_DIR)/final.$$key\"" $@.tmp \
+	        || { echo "$@: no $$key entry of the slice's configuration was replaced"; rm -f $@.tmp; exit 1; }; \
+	done
+	@mv $@.tmp $@
+
+.PHONY: final-slice-unrepaired ir-slice-unrepaired
+
+final-slice-unrepaired: $(UNREPAIRED_DIR)/final.odb $(UNREPAIRED_DIR)/final.gds
+
+# The drop of the unrepaired slice is over the slice's limit, so this run is
+# expected to fail the ir check.
+ir-slice-unrepaired: views $(UNREPAIRED_CONFIG) $(UNREPAIRED_DIR)/final.gds
+	signoff run $(UNREPAIRED_CONFIG) --only power,ir -j $(THREADS) --out $(UNREPAIRED_OUT)
+
+# ============================================================================
 # Top level after placement
 # ============================================================================
 

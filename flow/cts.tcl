@@ -65,7 +65,9 @@ puts "port buffers: $port_buffers added"
 #
 # A BUFx12 at the row's end drew its 43 uA along 4 um of bare M1 and M2
 # rail, which gave the worst static drop of the slice. The buffer is centred
-# on the M5 strap pair nearest the clock pins instead.
+# on the M5 strap pair nearest the clock pins instead. The unrepaired build
+# puts it beside the macro's edge at the clock pins, and the legalizer moves
+# it into the row's end.
 proc strap_centres {net_name layer_name row_box y} {
     set centres {}
     foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -103,36 +105,46 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $net
     }
-    set y [expr {$sum_y / [llength $pins]}]
+    if {$ir_repair} {
+        set y [expr {$sum_y / [llength $pins]}]
 
-    set row_box ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] > $y || [$box yMax] <= $y} continue
-        set reach [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-        if {$row_box eq "" || $reach < $row_reach} {
-            set row_box $box
-            set row_reach $reach
-            set site [[$row getSite] getWidth]
-            $buffer setOrient [$row getOrient]
-        }
-    }
-    set centre ""
-    foreach power [strap_centres VDD M5 $row_box $y] {
-        foreach ground [strap_centres VSS M5 $row_box $y] {
-            if {abs($power - $ground) != $pair_step} continue
-            set middle [expr {($power + $ground) / 2}]
-            if {$centre eq "" || abs($middle - $x) < abs($centre - $x)} {
-                set centre $middle
+        set row_box ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] > $y || [$box yMax] <= $y} continue
+            set reach [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+            if {$row_box eq "" || $reach < $row_reach} {
+                set row_box $box
+                set row_reach $reach
+                set site [[$row getSite] getWidth]
+                $buffer setOrient [$row getOrient]
             }
         }
+        set centre ""
+        foreach power [strap_centres VDD M5 $row_box $y] {
+            foreach ground [strap_centres VSS M5 $row_box $y] {
+                if {abs($power - $ground) != $pair_step} continue
+                set middle [expr {($power + $ground) / 2}]
+                if {$centre eq "" || abs($middle - $x) < abs($centre - $x)} {
+                    set centre $middle
+                }
+            }
+        }
+        if {$centre eq ""} {
+            error "clock tree: no M5 strap pair in the row of [$buffer getName]"
+        }
+        set left [expr {$centre - [$buffer_master getWidth] / 2}]
+        set left [expr {[$row_box xMin] + round(double($left - [$row_box xMin]) / $site) * $site}]
+        $buffer setLocation $left [$row_box yMin]
+    } else {
+        set box [$inst getBBox]
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+            set x [expr {[$box xMin] - [$buffer_master getWidth]}]
+        } else {
+            set x [expr {[$box xMax]}]
+        }
+        $buffer setLocation $x [expr {$sum_y / [llength $pins]}]
     }
-    if {$centre eq ""} {
-        error "clock tree: no M5 strap pair in the row of [$buffer getName]"
-    }
-    set left [expr {$centre - [$buffer_master getWidth] / 2}]
-    set left [expr {[$row_box xMin] + round(double($left - [$row_box xMin]) / $site) * $site}]
-    $buffer setLocation $left [$row_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net

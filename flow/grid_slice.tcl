@@ -13,28 +13,35 @@
 # The straps run on from the lanes to the core's south edge, because the
 # port buffers and input registers of the spine-facing strip draw twice the
 # lanes' power density. There they take M5 tracks outside the kept positions.
-set core_south [[$block getCoreArea] yMin]
-set kept_layer [[ord::get_db_tech] findLayer $reserve_layer]
-set kept_width [dict get $strap_m5 width]
-set kept_step  [expr {$kept_width + [dict get $strap_m5 spacing]}]
-set kept_wires {}
-foreach name {VSS VDD} {
-    set net [$block findNet $name]
-    $net setSpecial
-    lappend kept_wires [odb::dbSWire_create $net ROUTED]
+#
+# The unrepaired build leaves the kept positions empty.
+if {$ir_repair ni {0 1}} {
+    error "grid: IR_REPAIR is $ir_repair, where 0 or 1 is expected"
 }
-
-set plan [open $level_dir/reserve.plan.tcl]
-foreach line [split [read $plan] \n] {
-    if {![regexp {^keep_strap_position \S+ (\S+) \S+ \S+ (\S+)} $line -> x1 y2]} continue
-    set left [expr {$x1 + $reserve_margin}]
-    foreach wire $kept_wires {
-        odb::dbSBox_create $wire $kept_layer [expr {round($left * $dbu)}] $core_south \
-            [expr {round(($left + $kept_width) * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
-        set left [expr {$left + $kept_step}]
+if {$ir_repair} {
+    set core_south [[$block getCoreArea] yMin]
+    set kept_layer [[ord::get_db_tech] findLayer $reserve_layer]
+    set kept_width [dict get $strap_m5 width]
+    set kept_step  [expr {$kept_width + [dict get $strap_m5 spacing]}]
+    set kept_wires {}
+    foreach name {VSS VDD} {
+        set net [$block findNet $name]
+        $net setSpecial
+        lappend kept_wires [odb::dbSWire_create $net ROUTED]
     }
+
+    set plan [open $level_dir/reserve.plan.tcl]
+    foreach line [split [read $plan] \n] {
+        if {![regexp {^keep_strap_position \S+ (\S+) \S+ \S+ (\S+)} $line -> x1 y2]} continue
+        set left [expr {$x1 + $reserve_margin}]
+        foreach wire $kept_wires {
+            odb::dbSBox_create $wire $kept_layer [expr {round($left * $dbu)}] $core_south \
+                [expr {round(($left + $kept_width) * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+            set left [expr {$left + $kept_step}]
+        }
+    }
+    close $plan
 }
-close $plan
 
 # ----------------------------------------------------------------------------
 # Core grid

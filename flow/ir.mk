@@ -19,6 +19,8 @@ IR_COMBINED_LIMIT = 2.4
 
 .PHONY: bump-sources bump-sources-check ir-feed-sources ir-feed-sources-check
 .PHONY: ir-feed-slice ir-combined-grid ir-cases
+.PHONY: ir-maps-slice ir-maps-top repair-listing-slice repair-listing-slice-check repair-listing-top
+.PHONY: repair-listing-cases
 
 # ----------------------------------------------------------------------------
 # Top bump feed points
@@ -51,6 +53,62 @@ ir-combined-grid:
 	    --slice-def $(BUILD)/psb_slice/final.def --slice-gds $(BUILD)/psb_slice/final.gds
 
 # ----------------------------------------------------------------------------
+# Maps and listings of an IR repair
+# ----------------------------------------------------------------------------
+
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+IR_MAP          = $(PYTHON) scripts/ir_map.py
+REPAIR_LISTING  = $(PYTHON) scripts/repair_listing.py
+
+# Sign-off folders of the power and ir checks before and after each repair.
+# Both maps of a pair share one colour scale, in percent of the supply.
+SLICE_IR_BEFORE ?= $(BUILD)/signoff/psb_slice-unrepaired
+SLICE_IR_AFTER  ?= $(BUILD)/signoff/psb_slice
+SLICE_IR_RUNS   ?= r17_slice_ir_before r17_slice_ir_after
+SLICE_MAP_SCALE  = 1.0
+SLICE_LISTING    = runs/r17_slice_repair_listing.txt
+
+# The top's pair waits for the top's unrepaired build and its own run.
+TOP_IR_BEFORE   ?= $(BUILD)/signoff/kiskadee_psb-unrepaired
+TOP_IR_AFTER    ?= $(BUILD)/signoff/kiskadee_psb
+TOP_IR_RUNS     ?= top_ir_before top_ir_after
+TOP_MAP_SCALE    = 2.5
+TOP_MAP_DIR     ?= $(BUILD)/kiskadee_psb/reports
+TOP_LISTING     ?= $(BUILD)/kiskadee_psb/reports/repair_listing.txt
+TOP_BEFORE_DEF  ?= $(BUILD)/kiskadee_psb_unrepaired/final.def
+
+# $(call ir_maps,BEFORE,AFTER,RUNS,DEF BEFORE,DEF AFTER,MACRO LEFS,SCALE,LIMIT,OUT PREFIX)
+define ir_maps
+	@for net in VDD VSS; do \
+	    for side in before after; do \
+	        if [ $$side = before ]; then out=$(1); def=$(4); run=$(word 1,$(3)); \
+	        else out=$(2); def=$(5); run=$(word 2,$(3)); fi; \
+	        $(IR_MAP) $$out/ir/$$net.voltage.csv --def $$def $(foreach lef,$(6),--lef $(lef)) --net $$net \
+	            --scale $(7) --limit $(8) --run $$run --out $(9)_$${side}_$$net.png || exit 1; \
+	    done; \
+	done
+endef
+
+ir-maps-slice:
+	$(call ir_maps,$(SLICE_IR_BEFORE),$(SLICE_IR_AFTER),$(SLICE_IR_RUNS),$(UNREPAIRED_DIR)/final.def,$(SLICE_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(SLICE_MAP_SCALE),0.4,runs/r17_slice_ir)
+
+ir-maps-top:
+	@mkdir -p $(TOP_MAP_DIR)
+	$(call ir_maps,$(TOP_IR_BEFORE),$(TOP_IR_AFTER),$(TOP_IR_RUNS),$(TOP_BEFORE_DEF),$(TOP_DIR)/final.def,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,$(TOP_MAP_SCALE),2.0,$(TOP_MAP_DIR)/top_ir)
+
+repair-listing-slice: $(UNREPAIRED_DIR)/final.def $(SLICE_DIR)/final.def
+	$(REPAIR_LISTING) --before $(UNREPAIRED_DIR)/final.def --after $(SLICE_DIR)/final.def --lef $(TECH_LEF) \
+	    --title "r17_slice_repair_listing.txt    Supply wiring and clock buffers, slice IR repair" --out $(SLICE_LISTING)
+
+repair-listing-slice-check:
+	$(REPAIR_LISTING) --before $(UNREPAIRED_DIR)/final.def --after $(SLICE_DIR)/final.def --lef $(TECH_LEF) \
+	    --title "r17_slice_repair_listing.txt    Supply wiring and clock buffers, slice IR repair" --check $(SLICE_LISTING)
+
+repair-listing-top:
+	$(REPAIR_LISTING) --before $(TOP_BEFORE_DEF) --after $(TOP_DIR)/final.def --lef $(TECH_LEF) \
+	    --title "Supply wiring and clock buffers, top IR repair" --out $(TOP_LISTING)
+
+# ----------------------------------------------------------------------------
 # Faulty cases
 # ----------------------------------------------------------------------------
 
@@ -70,9 +128,19 @@ define ir_case
 
 endef
 
-ir-cases:
+ir-cases: repair-listing-cases
 	@if [ -z "$(IR_CASES)" ]; then echo "ir-cases: no case found"; exit 1; fi
 	$(foreach case,$(IR_CASES),$(call ir_case,$(case)))
+
+# Listings that must come out as committed: no change between a DEF and
+# itself, and a known set of changes
+LISTING_CASE_LEF = tests/cases/ir_listing_moves/tech.lef
+
+repair-listing-cases:
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_moves/before.def --after tests/cases/ir_listing_moves/before.def \
+	    --lef $(LISTING_CASE_LEF) --title ir_listing_identical --check tests/cases/ir_listing_identical/listing.txt
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_moves/before.def --after tests/cases/ir_listing_moves/after.def \
+	    --lef $(LISTING_CASE_LEF) --title ir_listing_moves --check tests/cases/ir_listing_moves/listing.txt
 
 ir-case-ir_bumps_off_die ir-case-ir_bumps_no_strap:
 	$(PYTHON) scripts/bump_sources.py --settings flow/kiskadee_psb.cfg.tcl \
@@ -104,3 +172,19 @@ ir-case-ir_feed_stale:
 	$(PYTHON) scripts/ir_combined.py sources --grid tests/cases/ir_feed_stale/grid.def \
 	    --plan tests/cases/ir_feed_stale/plan.json --abstract tests/cases/ir_feed_stale/abstract.lef \
 	    --check tests/cases/ir_feed_stale/feed.toml
+
+ir-case-ir_listing_no_specialnets:
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_no_specialnets/before.def \
+	    --after tests/cases/ir_listing_moves/after.def --lef $(LISTING_CASE_LEF)
+
+ir-case-ir_listing_other_design:
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_moves/before.def \
+	    --after tests/cases/ir_listing_other_design/after.def --lef $(LISTING_CASE_LEF)
+
+ir-case-ir_listing_unknown_via:
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_unknown_via/before.def \
+	    --after tests/cases/ir_listing_moves/after.def --lef $(LISTING_CASE_LEF)
+
+ir-case-ir_listing_stale:
+	$(REPAIR_LISTING) --before tests/cases/ir_listing_moves/before.def --after tests/cases/ir_listing_moves/after.def \
+	    --lef $(LISTING_CASE_LEF) --title ir_listing_moves --check tests/cases/ir_listing_stale/listing.txt

@@ -79,6 +79,12 @@ set grid_style       slice
 set reserve_layer    M5
 set reserve_margin   0.048
 
+# The IR repair puts a strap pair in every kept position and each macro
+# clock buffer on the M5 strap pair nearest its clock pins. The slice's
+# unrepaired build runs with IR_REPAIR=0, which leaves the positions empty
+# and the buffers at the rows' ends, as they were before the repair.
+set ir_repair        [expr {[info exists ::env(IR_REPAIR)] ? $::env(IR_REPAIR) : 1}]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -140,7 +146,7 @@ set clock_slew_limit     60
 
 # Each macro's two clock pins load 50 fF, so each macro gets a buffer of its
 # own, which the tree balances as it does a register. The buffer sits on the
-# M5 strap pair nearest the macro's clock pins.
+# M5 strap pair nearest the macro's clock pins (ir_repair, Power grid).
 set macro_clock_buffer   BUFx12_ASAP7_75t_L
 
 # Buffer between each switching port and its logic

@@ -217,6 +217,7 @@ def main():
 
     notes = {"Title": f"{args.net} static IR drop, {args.run}",
              "Source": args.voltage_csv,
+             "Software": "scripts/ir_map.py",
              "Comment": f"worst {worst[2]:.3f}% at ({worst[0]:.2f}, {worst[1]:.2f}) um; "
                         f"scale 0 to {args.scale}% of {args.supply} V; macros grey"}
     write_png(args.out, image, palette(), notes)

@@ -1,0 +1,403 @@
+.. ============================================================================
+.. power_integrity.rst    Static IR drop of the slice and the top
+.. ============================================================================
+
+===============================
+Kiskadee-PSB Partial-Sum Buffer
+===============================
+
+--------------
+Static IR Drop
+--------------
+
+
+1 Supply and grid
+=================
+
+The block has one supply pair, VDD and VSS, at the 0.7 V of the typical
+corner at which sign-off runs its power and drop analysis. The top's grid
+runs from the bumps on M9 and M8 down through M7 straps (0.544 um wide, on a
+5.4 um pitch since run R14) onto the slices' M6 pins and onto the top's own
+M6 and M5 straps.
+
+Each slice carries its supply from its M6 straps (0.288 um on a 5.4 um
+pitch) through M5 strap pairs (VSS and VDD, 0.12 um wide and 0.072 um apart,
+on a 5.4 um pitch) to the M2 and M1 rails of the rows. Over the macros, M5
+straps on a 2.7 um pitch reach the macros' M4 supply bars. Since the repair
+of run R11 a second strap pair stands in each of the seven kept positions
+over the lanes, half a pitch from the core straps, and runs on to the core's
+south edge. Each macro's clock buffer (``BUFx12_ASAP7_75t_L``) is centred on
+the strap pair nearest the macro's clock pins.
+
+The specification allows 3% of static drop per rail at 1.25 times the power
+virus's power (specification, section 15.2). Sign-off measures at the virus
+power, where that is 2.4%, shared as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Analysis
+     - Limit at 1.0x
+     - Limit at 1.25x
+     - Path counted
+   * - slice, from ideal M6 pins
+     - 0.4%
+     - 0.5%
+     - M6 pins to the slice's cells and macros
+   * - top, from the bumps
+     - 2.0%
+     - 2.5%
+     - Bumps to the top's cells and the slices' M6 pins
+   * - slice fed at the top's M7 vias
+     - 0.4%
+     - 0.5%
+     - As the slice's own analysis, fed only where the top's M7 straps land
+   * - top and slice fed at M7 vias
+     - 2.4%
+     - 3.0%
+     - Sum of the two worst drops (``make ir-combined-grid``)
+
+
+2 Power virus
+=============
+
+The virus is the workload test of the top's testbench (``+test=workload
++seed=1``). Every lane updates in every cycle on random operands, one tile
+drains while the next is filled, another accumulates, and both links run at
+full rate. Sign-off simulates it on each level's final netlist and counts
+activity between the bench's figures ``virus_start_ns`` and
+``virus_end_ns``, 1,102 ns to 3,602 ns of the run's 4,276 ns (2,500 ns of
+``clk`` at 1 ns). The activity comes from a run without cell delays, so
+glitch power is left out.
+
+The macros' power views are derived at build time from the kit's views,
+with the timing unchanged and the internal energy scaled to 2.5 mW for each
+``fakeregfile_128x64`` and 1.2 mW for each ``fakeregfile_64x64`` at full
+activity (specification, section 13.1). Every power and drop figure in this
+document rests on them and is an estimate.
+
+The power of each level over the window is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Level
+     - Power
+     - Pins annotated
+     - Run
+   * - slice, repaired
+     - 34.45 mW (20.3 mW macros)
+     - 100% of 75,130
+     - R17 ``r17_slice_ir_after``
+   * - slice, unrepaired
+     - 34.71 mW (20.3 mW macros)
+     - 100% of 75,823
+     - R17 ``r17_slice_ir_before``
+   * - top, with four slices
+     - 199.6 mW
+     - 100% of 175,416
+     - R14, whole sign-off
+
+The power check requires at least 95% of the pins annotated. In the top's
+analysis each slice draws the 34.45 mW of the slice's own run, and the top's
+logic and FIFO macros draw the rest.
+
+
+3 Drop
+======
+
+The worst drop of each rail is listed below at the virus power, as measured,
+and at 1.25 times that power. The second figure is the first multiplied by
+1.25, since static drop is linear in current. It is not the result of a
+run. The top's figures are those of runs R13 and R14, made on the top's grid
+before and after its M7 repair, and will be replaced once the top's new grid
+has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 12 22
+
+   * - Analysis
+     - Rail
+     - At 1.0x
+     - At 1.25x
+     - Limit 1.25x
+     - Run
+   * - slice, unrepaired
+     - VDD
+     - 0.934%
+     - 1.168%
+     - 0.5%
+     - R17 ``r17_slice_ir_before``
+   * - slice, unrepaired
+     - VSS
+     - 0.982%
+     - 1.227%
+     - 0.5%
+     - R17 ``r17_slice_ir_before``
+   * - slice
+     - VDD
+     - 0.184%
+     - 0.230%
+     - 0.5%
+     - R17 ``r17_slice_ir_after``
+   * - slice
+     - VSS
+     - 0.208%
+     - 0.260%
+     - 0.5%
+     - R17 ``r17_slice_ir_after``
+   * - slice fed at M7 vias
+     - VDD
+     - 0.202%
+     - 0.253%
+     - 0.5%
+     - R14
+   * - slice fed at M7 vias
+     - VSS
+     - 0.231%
+     - 0.289%
+     - 0.5%
+     - R14
+   * - top, before its repair
+     - VDD
+     - 2.18%
+     - 2.73%
+     - 2.5%
+     - R13
+   * - top, before its repair
+     - VSS
+     - 2.15%
+     - 2.69%
+     - 2.5%
+     - R13
+   * - top
+     - VDD
+     - 1.549%
+     - 1.936%
+     - 2.5%
+     - R14
+   * - top
+     - VSS
+     - 1.749%
+     - 2.187%
+     - 2.5%
+     - R14
+   * - top and slice, before the top's repair
+     - VDD
+     - 2.407%
+     - 3.009%
+     - 3.0%
+     - R13
+   * - top and slice, before the top's repair
+     - VSS
+     - 2.409%
+     - 3.011%
+     - 3.0%
+     - R13
+   * - top and slice
+     - VDD
+     - 1.751%
+     - 2.189%
+     - 3.0%
+     - R14
+   * - top and slice
+     - VSS
+     - 1.980%
+     - 2.475%
+     - 3.0%
+     - R14
+
+On the present layouts every rail is within its limit, and the two levels
+together stay 0.525 points under the 3% on VSS. The combined figure adds the
+top's worst point to the slice's worst point, which need not lie together,
+so it is conservative. The slice's own figure (from ideal M6 pins) is not
+part of the sum, because the analysis fed at the M7 vias counts the same
+path and the drop along M6 as well.
+
+The worst points are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Analysis
+     - Rail
+     - Worst point
+   * - slice, unrepaired
+     - VDD
+     - ``u_memory_u_bank1_macro3_u_macro_clock_buffer`` (48.708, 137.97)
+   * - slice, unrepaired
+     - VSS
+     - ``u_memory_u_bank1_macro3_u_macro_clock_buffer`` (48.708, 138.24)
+   * - slice
+     - VDD
+     - ``clkbuf_leaf_0__04090_`` (10.854, 7.29)
+   * - slice
+     - VSS
+     - ``port_buffer_upd_data_214_`` (45.279, 1.62)
+   * - slice fed at M7 vias
+     - VDD
+     - ``port_buffer_upd_data_222_`` (45.549, 1.35)
+   * - slice fed at M7 vias
+     - VSS
+     - ``port_buffer_upd_data_214_`` (45.279, 1.62)
+   * - top
+     - VDD
+     - ``u_fill_fifo_g_macro_3_u_sram_u_macro_rclk_buffer`` (71.955, 319.95)
+   * - top
+     - VSS
+     - ``u_fill_fifo_g_macro_2_u_sram_u_macro_rclk_buffer`` (72.009, 291.06)
+
+
+4 Maps
+======
+
+Each map shows the worst drop in every 0.54 um bin of one rail, with the
+macros outlined and the worst point marked. The two maps of one level before
+and after its repair share one colour scale. They are made by ``make
+ir-maps-slice`` and ``make ir-maps-top`` from the voltage files of the
+sign-off runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 18 28
+
+   * - Maps (VDD and VSS)
+     - Scale
+     - Run
+     - Layout
+   * - runs/r17_slice_ir_before_{VDD,VSS}.png
+     - 0 to 1.0%
+     - R17 ``r17_slice_ir_before``
+     - slice before the repair
+   * - runs/r17_slice_ir_after_{VDD,VSS}.png
+     - 0 to 1.0%
+     - R17 ``r17_slice_ir_after``
+     - slice as built
+   * - runs/r13_top_ir_before_{VDD,VSS}.png
+     - 0 to 2.5%
+     - R13
+     - top, M7 straps on 10.8 um
+   * - runs/r14_top_ir_after_{VDD,VSS}.png
+     - 0 to 2.5%
+     - R14
+     - top, M7 straps on 5.4 um
+
+Before the repair the slice's drop peaks beside the clock pins of the four
+bank 1 macros, at the east ends of the rows, and more weakly at the bank 0
+macros' clock buffers. After it the slice is below 0.21% everywhere, and its
+worst VSS point lies in the port strip along the south edge.
+
+.. image:: ../runs/r17_slice_ir_before_VDD.png
+   :width: 240
+   :alt: VDD drop of the slice before the repair, hot spots at bank 1's clock buffers
+
+.. image:: ../runs/r17_slice_ir_after_VDD.png
+   :width: 240
+   :alt: VDD drop of the slice after the repair
+
+
+5 Repair listings
+=================
+
+The listing of a repair compares the final DEFs of the layouts before and
+after it (``scripts/repair_listing.py``). It gives the supply wires added
+and removed by layer and net with their centre lines, the supply vias by cut
+layer and net, and every clock buffer that was added, removed, resized or
+moved. The slice's listing is runs/r17_slice_repair_listing.txt (``make
+repair-listing-slice``), whose main entries are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - M5 straps
+     - 7 VDD at x = 14.592 to 46.992 um and 7 VSS at x = 14.400 to 46.800 um
+       (centre lines, 5.4 um apart), 0.12 um wide, y = 0.54 to 139.872 um
+   * - V2, V3 and V4 via stacks
+     - 1,855 to 3,661 on VDD and 1,859 to 3,658 on VSS
+   * - V5 (M5 to M6)
+     - 361 to 543 on each net
+   * - bank 0 macro clock buffers
+     - 4, from x = 10.098 um to 11.286 um
+   * - bank 1 macro clock buffers
+     - 4, from x = 48.276 um to 46.44 um (46.332 um for macro 2)
+
+The two layouts differ beyond the repair, because the straps change the
+placement. The clock tree is rebuilt on each, so the listing also holds the
+other 222 clock buffers that the tree builder placed differently, added or
+removed.
+
+The top's repair of run R14 is listed in that run's record. A listing from
+the DEFs waits for the top's unrepaired layout (``make repair-listing-top``
+with ``TOP_BEFORE_DEF``).
+
+
+6 Timing after the grid changes
+===============================
+
+The last change of straps and clock buffers was that of run R11 in the
+slice and that of run R14 in the top. The sign-off timing of both levels
+since then is listed below (worst over modes and corners, setup at SS and
+hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Layout
+     - Setup
+     - Hold
+     - Run
+   * - slice after the IR repair
+     - +35.1 ps
+     - -0.8 ps
+     - R11, whole sign-off
+   * - slice after the hold ECO (present)
+     - +35.0 ps
+     - +10.8 ps
+     - R12, whole sign-off
+   * - top after the IR repair (present)
+     - +5.8 ps
+     - +6.6 ps
+     - R14, whole sign-off
+   * - top with four slices, flat
+     - +11.7 ps
+     - +13.1 ps
+     - R14, flat timing
+
+Rebuilt in run R17, the slice's DEF and GDS came out byte for byte as those
+that its last whole sign-off read (SIGNOFF PASS, the figures of run R12).
+The top's M7 straps took tracks from its clock trees, and
+the project's own check of the top's clock skew fails at 75.5 ps against
+30 ps at SS (run R14).
+
+
+7 Not analysed
+==============
+
+Sign-off judges the static drop at the virus power and nothing else of the
+supply. The following were not analysed:
+
+* Dynamic drop, the supply noise of clock edges and of switching within a
+  cycle, and the on-die decoupling that would limit it.
+* Current density and electromigration of the straps, vias and rails.
+  Sign-off writes each segment's current but does not judge it, and the
+  project has no check of its own.
+* The package, the bumps and their resistance. The top's analysis feeds
+  each rail at ideal points on the M9 straps under its bump pads, and the
+  slice's own analysis at ideal M6 pins.
+* The effect of the drop on timing. Timing is signed off with each
+  corner's library supply and no drop applied.
+* Power at the slow and fast corners and at other temperatures, other
+  seeds of the workload, and other modes (scan shift and BIST).
+* Glitch power, which a run without cell delays does not show.
+* The current inside the macros. The macros are black boxes with derived
+  power views, and their current enters at their supply pins.
+* The drop at 1.25 times the virus power, which is scaled from the runs at
+  the virus power and not run itself.
