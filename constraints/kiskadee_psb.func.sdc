@@ -33,7 +33,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Functional mode: both root muxes pass clk and noc_clk, reset synchronizers are not bypassed
+# Functional mode: both root muxes pass clk and noc_clk
 set_case_analysis 0 [get_ports scan_mode]
 
 # Functional mode: no shift, so flops load D and clock gates follow their enables
@@ -138,20 +138,13 @@ set_output_delay {*}$noc_clock -min 0   $drain_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n asserts at any time and is released only through the reset
-# synchronizers. Its raw paths (reset gates, pin gate on upd_ready) are
-# bounded to one core period, so every register sees it within a cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-
-# The raw rst_n pin is not clocked, so there is no hold relation to check
-set_false_path -hold -from [get_ports rst_n]
-
-# noc_rst_n likewise, through the pin gates on fill_credit and drain_valid
-# and into both reset controllers. Bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports noc_rst_n]
-
-# The raw noc_rst_n pin is not clocked, so there is no hold relation to check
-set_false_path -hold -from [get_ports noc_rst_n]
+# Both pins are asynchronous and reach only synchronizer chains: the D pin of
+# the first stage of each register synchronizer (noc_rst_n also into the core
+# domain) and the clear and set pins of each gate chain. Every first stage
+# resolves the pin on its own clock, and the second stage of a gate chain is
+# released with its D equal to its set value, so no path from either pin
+# needs a timing check.
+set_false_path -from [get_ports {rst_n noc_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and noc_clk

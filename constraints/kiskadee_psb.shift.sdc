@@ -30,7 +30,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift mode: root muxes select scan_clk and reset synchronizers are bypassed to the pins
+# Shift mode: root muxes select scan_clk
 set_case_analysis 1 [get_ports scan_mode]
 
 # Shift mode: flops load SI and every clock gate is held open

@@ -44,6 +44,7 @@
       "rtl/top/kiskadee_psb.sv",
       "tb/models/psb_sim_pkg.sv",
       "tb/models/icg_asap7.v",
+      "tb/models/dffasr_asap7.v",
       "tb/models/fakeregfile_128x64.v",
       "tb/models/fakeregfile_64x64.v",
       "tb/psb_ref_model.sv",

@@ -17,7 +17,8 @@ Design Review
 The plan was reviewed twice, each time by working concrete cases through it
 step by step. Findings R1 to
 R14 come from the plan's review, S1 to S6 from a second review of the
-plan, and S7 from sign-off of the routed top. The table gives for each finding the failing case, its severity, the
+plan, S7 from sign-off of the routed top, and S7.1 to S7.8 from the review
+of the reset change that fixes S7. The table gives for each finding the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. Sections named are those of the Kiskadee-PSB Specification unless
 the Kiskadee-PSB Interface is named.
@@ -259,8 +260,115 @@ below, has been made yet. A finding is closed when its covering run passes.
        side still sees the link up for a cycle (found by reading the RTL,
        not simulated).
      - serious
-     - Open. Asserting each reset on a clock edge removes the raw pin from
-       the data paths, but changes the reset behaviour of section 3.3 and
-       needs its own review and tests before the RTL changes.
-     - Sign-off's crossings check on the routed top (run R13), 267 failing
-       reset crossings; the reset runs of the testbench pass.
+     - Fixed. Each domain's reset synchronizer gives a gate term for the pin
+       gates and a register reset through a plain two-flop synchronizer, so
+       the pins reach only synchronizer chains (section 3.3, S7.1 to S7.8).
+       The drain write pointer case does not arise in the RTL, whose core
+       pointers return to zero only on the release handshake (S7.4).
+     - Sign-off's crossings check on the placed top with the change: the
+       reset scheme passes with 7 crossings and nothing else fails once the
+       nets left by the scan stitch are renamed as the clock tree stage
+       does. The routed top has not been rebuilt with the change.
+   * - S7.1
+     - A change that asserts each reset through the set arc of a
+       synchronizer flop still sends the pin's asynchronous fall to about
+       330 register data inputs, the clock gate's enable and the slices'
+       ``rst_n``. With ``rst_n`` falling 0.25 ns before a ``clk`` edge, a
+       register near the controller is reset at that edge and one at the
+       far end of the spine an edge later, so the core domain is partly in
+       reset for a cycle, and the clock gate's latch can go metastable.
+     - serious
+     - Two outputs per domain (section 3.3): the gate term of two kit
+       set/reset flops drives only the pin gates and the core reset
+       indication, and a plain synchronizer of scan flops drives every
+       register, clock gate enable and slice. ``mbist_done`` and
+       ``mbist_fail`` now fall just after the fourth ``clk`` edge at the
+       latest (Kiskadee-PSB Interface, section 5.1).
+     - ``make cdc-unit``: ``reset_ctrl`` and ``meta_reset_ctrl`` require
+       every register reset change on an edge of its own clock and a gate
+       change between edges only at its pin's fall, and fail on the RTL
+       before the change. ``make bench``: ``test=bist`` fails until the
+       testbench's bound for ``mbist_done`` follows the Interface.
+   * - S7.2
+     - The scan bypass mux (``scan_mode`` ? pin : stage 2) keeps a raw-pin
+       path to every reset user that only the case value ``scan_mode`` = 0
+       blocks, so a check that does not apply it, or runs in shift, reports
+       the same sinks again.
+     - minor
+     - The mux is dropped. In capture the tester controls every
+       synchronous reset through the register synchronizer's scan flops
+       (section 3.2).
+     - Synthesized top (``make synth-top``): ``rst_n`` and ``noc_rst_n``
+       reach only the gate chains' set and clear pins and the first stages
+       of the register synchronizers
+   * - S7.3
+     - The gate chain's flops are outside the scan chains, which
+       contradicts "every register is scanned", and with the bypass a
+       stuck-at 1 on stage 2's QN is neither controlled nor observed, so
+       the functional reset might never assert on a part that passes scan.
+     - minor
+     - Sections 3.3 and 12 list the four flops as unscanned, with the
+       reason, and how their faults are observed in capture at the pin
+       gates with a reset pin low.
+     - None. No test pattern generation is run in this project, and the
+       top's shift simulation has not been run with the change.
+   * - S7.4
+     - With ``rst_n`` alone falling just before a ``clk`` edge, a core read
+       pointer of Gray 5 reset to 0 at that edge can reach the NoC side a
+       ``noc_clk`` edge before ``core_in_reset_noc``. The NoC side counts
+       123 flits as gone, returns up to 123 credits and breaks rule C4 for
+       good. In the drain FIFO an empty FIFO looks full for an edge.
+     - serious
+     - Section 3.3 states the rule and its argument. The core's pointers
+       return to zero only once the NoC side has closed the link, as the
+       RTL already did, and the NoC side's only when it closes the link or
+       is reset. The core reset indication now comes from the gate term,
+       2 or 3 ``clk`` edges ahead of the link request.
+     - ``make cdc-unit``: every run checks each pointer reset jump against
+       the receiving side. ``meta_pointer_on_reset_fill`` and ``_drain``
+       force the core's pointers to zero with the core reset and pass, and
+       fail with the controller before the change. ``bad_pointer_jump``
+       fails as it must. The RTL before the change broke the rule in no run,
+       with 0 edges to spare on the NoC pointers at ``noc_rst_n``, and 3
+       with the change.
+   * - S7.5
+     - A ``noc_rst_n`` pulse low at N1 and high before N2 resets the NoC
+       side at N1 and N3 but not at N2, which the as-built length of
+       section 3.4 did not count.
+     - minor
+     - The as-built lengths are derived again for the new structure, which
+       has no gap term, giving 6.25 ns for either pin (section 3.4).
+     - ``make cdc-unit``: the metastable runs at 6.5 ns of each reset pass,
+       and a sweep of the same runs failed at up to 6 ns
+   * - S7.6
+     - Section 16 justified the reset false paths by the fall being held
+       for the minimum length, which does not cover the fall reaching
+       register data inputs between edges.
+     - minor
+     - Section 16 argues the false paths from the pins reaching only
+       synchronizer chains, and the constraints name the same reason.
+     - Sign-off's crossings check on the placed top
+   * - S7.7
+     - After ``noc_rst_n`` rises the core domain can leave reset up to
+       1.8 ns before the NoC side, which section 3.4 did not state, and it
+       gave 6 ``clk`` cycles where the structure gives 3.
+     - minor
+     - Section 3.4 states the order, the figure of 3 and why the order is
+       harmless (the link request is a level held until ``link_up``).
+     - ``make cdc-unit``: ``noc_reset``, ``meta_noc_reset`` and
+       ``reset_ctrl``, with the router's ends released apart from the block
+   * - S7.8
+     - A ``fill_credit`` pulse or ``drain_valid`` flit that is high when
+       ``noc_rst_n`` falls is cut short by the gate, against rule C2's one
+       cycle, and the Interface did not say that the router's ends ignore
+       both from the fall.
+     - minor
+     - One sentence in the Kiskadee-PSB Interface, section 5.1
+     - None needed. The router's ends are reset by the same pin.
+
+The same review found no fault in its cases S7.9 to S7.20: the gate chain's
+logic, each pin alone and both in either order at the minimum length, the
+Gray pointer crossings, fill and drain packets, a handshake in flight, the
+first transfer after each reset, the pin gates, scan shift and capture, the
+minimum lengths, and the release within a domain, whose timing at SS is left
+to the routed top.

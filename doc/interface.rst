@@ -176,8 +176,7 @@ The test ports are listed below. In functional operation ``scan_mode`` and
      - in
      - 1
      -
-     - Test mode. Selects ``scan_clk`` at both clock roots and bypasses the
-       reset synchronizers.
+     - Test mode. Selects ``scan_clk`` at both clock roots.
    * - ``scan_en``
      - in
      - 1
@@ -452,7 +451,10 @@ from the two-stage synchronizers and are to be confirmed by the reset RTL.
 ----------------------------------
 
 The table gives each port's behaviour. The NoC domain's release follows the
-rise of ``noc_rst_n`` by 2 or 3 ``noc_clk`` edges.
+rise of ``noc_rst_n`` by 2 or 3 ``noc_clk`` edges. A ``fill_credit`` pulse or
+a ``drain_valid`` flit that is high when ``noc_rst_n`` falls is cut short at
+once, so the router's ends, which the same pin resets, must ignore both
+signals from the fall.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +493,10 @@ rise of ``noc_rst_n`` by 2 or 3 ``noc_clk`` edges.
      - Ignored until rule C5 allows. The count restarts at 0.
      - Counted as usual. The count is kept.
    * - ``mbist_done``, ``mbist_fail``
-     - Low
-     - Low
+     - Low from no later than just after the fourth ``clk`` edge after
+       ``noc_rst_n`` falls
+     - Low from no later than just after the fourth ``clk`` edge after
+       ``rst_n`` falls
 
 5.2 Fill packets around a core reset
 ------------------------------------

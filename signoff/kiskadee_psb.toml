@@ -131,7 +131,14 @@ reason = "fail flag held with the acknowledge, qualified by the synchronized ack
 scheme = "reset"
 from   = ["rst_n", "noc_rst_n"]
 modes  = ["func"]
-reason = "reset pins released by the two-stage reset synchronizers of each domain, and by a synchronizer of its own for noc_rst_n into the core domain, and asserted at once by the raw pin ANDed at each synchronizer output"
+reason = "each pin reaches only synchronizer chains: the first stage of its own domain's two-stage register synchronizer (and for noc_rst_n also of its synchronizer into the core domain), and the clear and set pins of its domain's two-flop gate chain, whose output drives only the pin gates and the core reset indication"
+
+# The NoC side learns of a core reset from the core's gate term, ahead of
+# the link request, which falls only once the core registers are in reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.u_core_reset_sync.u_gate_stage2"]
+reason = "core gate term, a level through a two-stage synchronizer into noc_clk"
 
 # ----------------------------------------------------------------------------
 # Power

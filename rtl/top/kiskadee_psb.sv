@@ -45,7 +45,9 @@ module kiskadee_psb #(
   logic core_clk;
   logic noc_clock;
   logic core_reset_n;
+  logic core_gate_n;
   logic noc_reset_n;
+  logic noc_gate_n;
   logic core_in_reset_noc;
   logic credit_enable_noc;
   logic functional_enable;
@@ -69,10 +71,11 @@ module kiskadee_psb #(
     .noc_clk           (noc_clock),
     .rst_n             (rst_n),
     .noc_rst_n         (noc_rst_n),
-    .scan_mode         (scan_mode),
     .functional_enable (functional_enable),
     .core_reset_n      (core_reset_n),
+    .core_gate_n       (core_gate_n),
     .noc_reset_n       (noc_reset_n),
+    .noc_gate_n        (noc_gate_n),
     .core_in_reset_noc (core_in_reset_noc),
     .credit_enable_noc (credit_enable_noc)
   );
@@ -471,10 +474,11 @@ module kiskadee_psb #(
   // Pin gates
   // ===========================================================================
 
-  // core_reset_n also covers a NoC reset, which reaches the core on a clock
-  // edge, one cycle before the spine's synchronous reset clears its ready
-  assign upd_ready   = spine_ready & core_reset_n & rst_n;
-  assign fill_credit = fill_credit_noc & noc_rst_n;
-  assign drain_valid = drain_valid_noc & noc_rst_n;
+  // Each gate falls with its own pin, ahead of the registers' reset, and
+  // rises on a clock edge. core_gate_n also covers a NoC reset, which reaches
+  // the core on a clk edge.
+  assign upd_ready   = spine_ready & core_gate_n;
+  assign fill_credit = fill_credit_noc & noc_gate_n;
+  assign drain_valid = drain_valid_noc & noc_gate_n;
 
 endmodule

@@ -7,18 +7,21 @@ module psb_reset_ctrl (
   input  logic noc_clk,
   input  logic rst_n,
   input  logic noc_rst_n,
-  input  logic scan_mode,
   input  logic functional_enable,
   output logic core_reset_n,
+  output logic core_gate_n,
   output logic noc_reset_n,
+  output logic noc_gate_n,
   output logic core_in_reset_noc,
   output logic credit_enable_noc
 );
 
   logic       core_pin_reset_n;
+  logic       core_pin_gate_n;
   logic       noc_released_core;
   logic       link_request;
   logic       link_request_noc;
+  logic       core_gate_noc;
   logic [4:0] release_count;
 
   // ---------------------------------------------------------------------------
@@ -26,10 +29,10 @@ module psb_reset_ctrl (
   // ---------------------------------------------------------------------------
 
   psb_reset_sync u_noc_reset_sync (
-    .clk       (noc_clk),
-    .rst_n     (noc_rst_n),
-    .scan_mode (scan_mode),
-    .reset_n   (noc_reset_n)
+    .clk     (noc_clk),
+    .rst_n   (noc_rst_n),
+    .gate_n  (noc_gate_n),
+    .reset_n (noc_reset_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -37,10 +40,10 @@ module psb_reset_ctrl (
   // ---------------------------------------------------------------------------
 
   psb_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .reset_n   (core_pin_reset_n)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .gate_n  (core_pin_gate_n),
+    .reset_n (core_pin_reset_n)
   );
 
   // The NoC reset enters the core domain only through this synchronizer, so
@@ -51,7 +54,8 @@ module psb_reset_ctrl (
     .q   (noc_released_core)
   );
 
-  assign core_reset_n = core_pin_reset_n & (scan_mode | noc_released_core);
+  assign core_reset_n = core_pin_reset_n & noc_released_core;
+  assign core_gate_n  = core_pin_gate_n & noc_released_core;
 
   // ---------------------------------------------------------------------------
   // Link request toward the NoC side
@@ -73,7 +77,15 @@ module psb_reset_ctrl (
     .q   (link_request_noc)
   );
 
-  assign core_in_reset_noc = ~link_request_noc;
+  // The gate term reaches the NoC side 2 or 3 clk edges ahead of the request,
+  // which falls only once the core registers are in reset.
+  psb_sync_bit u_core_gate_sync (
+    .clk (noc_clk),
+    .d   (core_pin_gate_n),
+    .q   (core_gate_noc)
+  );
+
+  assign core_in_reset_noc = ~(link_request_noc & core_gate_noc);
 
   // ---------------------------------------------------------------------------
   // Fill credit hold-off after NoC reset release

@@ -9,7 +9,8 @@ CDC_UNIT_META  := $(CDC_UNIT_BUILD)/obj_metastable/psb_cdc_unit_tb
 
 CDC_UNIT_SYNC := \
   rtl/lib/psb_sync_bit.sv \
-  rtl/lib/psb_reset_sync.sv
+  rtl/lib/psb_reset_sync.sv \
+  tb/models/dffasr_asap7.v
 
 # The metastable build replaces both synchronizers by models that take two
 # or three edges at random for each change within the window before an edge.
@@ -70,21 +71,27 @@ CDC_UNIT_PASS := \
   reset_ctrl:+test=reset_ctrl
 
 # The same checks with synchronizers that resolve at random, and the resets
-# at the lengths derived from the synchronizers (7.0 ns and 5.25 ns at the
-# nominal periods) as well as at the specified 20 ns
+# at the length derived from the synchronizers (6.25 ns at the nominal
+# periods, run at 6.5 ns) as well as at the specified 20 ns. The runs with
+# pointer_on_reset return the core's pointers to zero with the core reset
+# instead of after the NoC side has closed the link. At the nominal periods
+# the gate term's lead alone must keep that jump from the open NoC side.
 CDC_UNIT_PASS_METASTABLE := \
   meta_data_1000_1250:+test=data,+iterations=300,+seed=21 \
   meta_data_full:+test=data,+iterations=300,+pop_percent=8,+take_percent=8,+seed=32 \
   meta_data_1000_1000:+test=data,+iterations=300,+noc_ps=1000,+noc_phase_ps=10,+seed=22 \
   meta_core_reset_fill:+test=core_reset_fill,+iterations=100,+step_ps=50,+seed=23 \
   meta_core_reset_drain:+test=core_reset_drain,+iterations=100,+step_ps=50,+seed=24 \
-  meta_core_reset_fill_short:+test=core_reset_fill,+iterations=100,+step_ps=50,+reset_ps=7000,+seed=25 \
-  meta_core_reset_drain_short:+test=core_reset_drain,+iterations=100,+step_ps=50,+reset_ps=7000,+seed=26 \
+  meta_core_reset_fill_short:+test=core_reset_fill,+iterations=100,+step_ps=50,+reset_ps=6500,+seed=25 \
+  meta_core_reset_drain_short:+test=core_reset_drain,+iterations=100,+step_ps=50,+reset_ps=6500,+seed=26 \
   meta_noc_reset:+test=noc_reset,+iterations=24,+seed=27 \
-  meta_noc_reset_short:+test=noc_reset,+iterations=24,+reset_ps=5250,+seed=28 \
-  meta_both_resets:+test=both_resets,+iterations=12,+reset_ps=7000,+seed=29 \
+  meta_noc_reset_short:+test=noc_reset,+iterations=24,+reset_ps=6500,+seed=28 \
+  meta_noc_reset_fast_noc:+test=noc_reset,+iterations=24,+noc_ps=600,+seed=37 \
+  meta_both_resets:+test=both_resets,+iterations=12,+reset_ps=6500,+seed=29 \
   meta_bist_after_core_reset:+test=bist_after_core_reset,+seed=30 \
-  meta_reset_ctrl:+test=reset_ctrl,+seed=31
+  meta_reset_ctrl:+test=reset_ctrl,+seed=31 \
+  meta_pointer_on_reset_fill:+test=core_reset_fill,+iterations=100,+step_ps=50,+inject=pointer_on_reset,+seed=33 \
+  meta_pointer_on_reset_drain:+test=core_reset_drain,+iterations=100,+step_ps=50,+inject=pointer_on_reset,+seed=34
 
 CDC_UNIT_FAIL := \
   bad_data:+test=data,+iterations=100,+inject=data:flit.0.wrong \
@@ -103,6 +110,8 @@ CDC_UNIT_FAIL := \
   bad_bist_pass:+test=bist,+expect_fail=1:mbist_fail.is.0 \
   bad_bist_fault:+test=bist,+fault_instance=u_drain_fifo.g_macro[3],+fault_row=40,+fault_bit=7:mbist_fail.is.1 \
   bad_async_core:+test=reset_ctrl,+inject=async_core,+limit_us=100:between.clk.edges \
+  bad_late_indication:+test=reset_ctrl,+inject=request_only:sees.the.core.reset \
+  bad_pointer_jump:+test=data,+iterations=100,+inject=pointer_jump:reset.jump \
   bad_link_alone:+test=core_reset_fill,+iterations=2,+inject=link_alone:has.closed \
   bad_link_in_reset:+test=core_reset_fill,+iterations=2,+inject=link_alone:during.core.reset \
   bad_no_cut:+test=core_reset_drain,+iterations=20,+inject=no_cut:left.short \

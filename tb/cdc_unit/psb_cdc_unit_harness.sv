@@ -7,7 +7,6 @@ module psb_cdc_unit_harness (
   input  logic         noc_clk,
   input  logic         rst_n,
   input  logic         noc_rst_n,
-  input  logic         scan_mode,
   input  logic         scan_en,
 
   input  logic         mbist_start,
@@ -38,6 +37,8 @@ module psb_cdc_unit_harness (
 );
 
   logic         noc_reset_n;
+  logic         core_gate_n;
+  logic         noc_gate_n;
   logic         core_in_reset_noc;
   logic         credit_enable_noc;
   logic         fill_credit_reg;
@@ -65,10 +66,11 @@ module psb_cdc_unit_harness (
     .noc_clk           (noc_clk),
     .rst_n             (rst_n),
     .noc_rst_n         (noc_rst_n),
-    .scan_mode         (scan_mode),
     .functional_enable (functional_enable),
     .core_reset_n      (core_reset_n),
+    .core_gate_n       (core_gate_n),
     .noc_reset_n       (noc_reset_n),
+    .noc_gate_n        (noc_gate_n),
     .core_in_reset_noc (core_in_reset_noc),
     .credit_enable_noc (credit_enable_noc)
   );
@@ -154,7 +156,7 @@ module psb_cdc_unit_harness (
   );
 
   // Pin gates as the top applies them
-  assign fill_credit = fill_credit_reg & noc_rst_n;
-  assign drain_valid = drain_valid_reg & noc_rst_n;
+  assign fill_credit = fill_credit_reg & noc_gate_n;
+  assign drain_valid = drain_valid_reg & noc_gate_n;
 
 endmodule

@@ -31,7 +31,6 @@ module psb_cdc_unit_tb;
   logic         noc_rst_n;
   logic         fill_router_rst_n;
   logic         drain_router_rst_n;
-  logic         scan_mode;
   logic         scan_en;
   logic         mbist_start;
   logic [3:0]   slice_mbist_done;
@@ -70,7 +69,6 @@ module psb_cdc_unit_tb;
     .noc_clk           (noc_clk),
     .rst_n             (rst_n),
     .noc_rst_n         (noc_rst_n),
-    .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .mbist_start       (mbist_start),
     .mbist_done        (mbist_done),
@@ -196,6 +194,10 @@ module psb_cdc_unit_tb;
   task automatic finish_test();
     int total;
     total = failures + model_errors();
+    $display("CDC UNIT NOTE pointer reset jumps checked %0d", jumps_seen);
+    foreach (jump_margin[label]) begin
+      $display("FIGURE pointer_jump_margin_edges %s %0d", label, jump_margin[label]);
+    end
     if (total == 0) begin
       $display("CDC UNIT PASS %s", test);
     end else begin
@@ -317,6 +319,138 @@ module psb_cdc_unit_tb;
       error("core side reports a link during core reset");
     end
     core_reset_n_before = core_reset_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer reset jumps
+  // ---------------------------------------------------------------------------
+
+  // A pointer that returns to zero in one step must not reach the other side
+  // while that side acts on it. The jump can be in the receiver's view
+  // register from the third edge of the receiving clock after it, and that
+  // register is used at the next edge, so the receiver must be closed from
+  // the fourth edge until its synchronizer shows zero.
+  typedef struct {
+    bit         pending;
+    realtime    jumped;
+    int         edges;
+    logic [6:0] from;
+    int         closed_run;
+  } jump_t;
+
+  jump_t fill_read_jump;
+  jump_t fill_write_jump;
+  jump_t drain_read_jump;
+  jump_t drain_write_jump;
+  int    jump_errors;
+  int    jumps_seen;
+  int    jump_margin [string];
+
+  logic [6:0] fill_read_gray_before;
+  logic [6:0] drain_write_gray_before;
+  logic [6:0] fill_write_gray_before;
+  logic [6:0] drain_read_gray_before;
+
+  function automatic logic [6:0] gray_decode(input logic [6:0] value);
+    logic [6:0] result;
+    result[6] = value[6];
+    for (int i = 5; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  task automatic note_jump(inout jump_t jump, input logic [6:0] previous, input logic [6:0] current);
+    logic [6:0] step;
+    step = gray_decode(current) - gray_decode(previous);
+    if (step > 7'd1 && $realtime > 1.0) begin
+      jump.pending = 1'b1;
+      jump.jumped  = $realtime;
+      jump.edges   = 0;
+      jump.from    = gray_decode(previous);
+      jumps_seen   = jumps_seen + 1;
+    end
+  endtask
+
+  task automatic check_jump(input string label, inout jump_t jump, input bit open,
+                            input logic [6:0] synchronized);
+    jump.closed_run = open ? 0 : jump.closed_run + 1;
+    if (!jump.pending || $realtime <= jump.jumped) begin
+      return;
+    end
+    jump.edges = jump.edges + 1;
+
+    // Margin: receiving edges at which the side was already closed before
+    // the first edge that could act on the jump
+    if (jump.edges == 4 && !open
+        && (!jump_margin.exists(label) || jump.closed_run - 1 < jump_margin[label])) begin
+      jump_margin[label] = jump.closed_run - 1;
+    end
+    if (jump.edges >= 4 && open) begin
+      jump_errors = jump_errors + 1;
+      if (jump_errors <= 4) begin
+        error($sformatf("%s pointer's reset jump from %0d reached the other side %0d edges later, with its link open",
+                        label, jump.from, jump.edges));
+      end
+    end
+    if (jump.edges >= 3 && synchronized == 7'd0) begin
+      jump.pending = 1'b0;
+    end
+  endtask
+
+  always @(dut.u_fill_fifo.read_gray) begin
+    note_jump(fill_read_jump, fill_read_gray_before, dut.u_fill_fifo.read_gray);
+    fill_read_gray_before = dut.u_fill_fifo.read_gray;
+  end
+
+  always @(dut.u_drain_fifo.write_gray) begin
+    note_jump(drain_write_jump, drain_write_gray_before, dut.u_drain_fifo.write_gray);
+    drain_write_gray_before = dut.u_drain_fifo.write_gray;
+  end
+
+  always @(dut.u_fill_fifo.u_noc_fill.write_gray) begin
+    note_jump(fill_write_jump, fill_write_gray_before, dut.u_fill_fifo.u_noc_fill.write_gray);
+    fill_write_gray_before = dut.u_fill_fifo.u_noc_fill.write_gray;
+  end
+
+  always @(dut.u_drain_fifo.u_noc_drain.read_gray) begin
+    note_jump(drain_read_jump, drain_read_gray_before, dut.u_drain_fifo.u_noc_drain.read_gray);
+    drain_read_gray_before = dut.u_drain_fifo.u_noc_drain.read_gray;
+  end
+
+  // Core pointers into the NoC side
+  always @(posedge noc_clk) begin
+    check_jump("fill core read", fill_read_jump,
+               dut.u_fill_fifo.u_noc_fill.link_up && dut.u_fill_fifo.u_noc_fill.noc_reset_n,
+               dut.u_fill_fifo.u_noc_fill.read_gray_sync);
+    check_jump("drain core write", drain_write_jump,
+               dut.u_drain_fifo.u_noc_drain.link_up && dut.u_drain_fifo.u_noc_drain.noc_reset_n,
+               dut.u_drain_fifo.u_noc_drain.write_gray_sync);
+  end
+
+  // NoC pointers into the core side
+  always @(posedge clk) begin
+    check_jump("fill NoC write", fill_write_jump, dut.u_fill_fifo.core_link_up && core_reset_n,
+               dut.u_fill_fifo.write_gray_sync);
+    check_jump("drain NoC read", drain_read_jump, dut.u_drain_fifo.core_link_up && core_reset_n,
+               dut.u_drain_fifo.read_gray_sync);
+  end
+
+  // The core's pointers forced back to zero with the core reset instead of
+  // after the NoC side has closed the link, as a FIFO without the handshake
+  // would do. Only the lead of the gate term then keeps the check passing.
+  always @(negedge core_reset_n) begin
+    if (inject == "pointer_on_reset") begin
+      force dut.u_fill_fifo.link_ack  = 1'b0;
+      force dut.u_drain_fifo.link_ack = 1'b0;
+    end
+  end
+
+  always @(posedge core_reset_n) begin
+    if (inject == "pointer_on_reset") begin
+      release dut.u_fill_fifo.link_ack;
+      release dut.u_drain_fifo.link_ack;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -503,6 +637,15 @@ module psb_cdc_unit_tb;
       #100;
       release dut.u_fill_fifo.u_noc_fill.discard;
     end
+    if (inject == "pointer_jump") begin
+      #2000;
+      @(posedge clk);
+      force dut.u_fill_fifo.read_gray                = 7'd0;
+      force dut.u_fill_fifo.u_noc_fill.write_gray    = 7'd0;
+      cycles(8);
+      release dut.u_fill_fifo.read_gray;
+      release dut.u_fill_fifo.u_noc_fill.write_gray;
+    end
     #(iterations * 100.0);
     quiesce_and_check("data");
     $display("CDC UNIT NOTE fill flits %0d, drain flits %0d, fill packets %0d, drain packets %0d",
@@ -626,6 +769,11 @@ module psb_cdc_unit_tb;
     int guard;
     mbist_start = 1'b1;
     power_on_reset();
+
+    // The registers run from a random state for the edges before their
+    // synchronous reset lands, so what they did then is no BIST operation
+    fill_operations.delete();
+    drain_operations.delete();
     @(posedge clk iff bist_active);
     traffic(1'b1);
     if (inject == "bist_order") begin
@@ -718,9 +866,12 @@ module psb_cdc_unit_tb;
   // ---------------------------------------------------------------------------
 
   realtime last_clk_edge;
+  realtime last_noc_edge;
   int      clk_edges;
   int      noc_edges;
-  bit      watch_core_reset;
+  int      core_gate_rose;
+  int      core_reset_rose;
+  bit      watch_resets;
 
   always @(posedge clk) begin
     last_clk_edge = $realtime;
@@ -728,15 +879,41 @@ module psb_cdc_unit_tb;
   end
 
   always @(posedge noc_clk) begin
-    noc_edges = noc_edges + 1;
+    last_noc_edge = $realtime;
+    noc_edges     = noc_edges + 1;
   end
 
-  // A core reset change that the rst_n pin did not cause must sit on a clk edge
+  always @(posedge dut.core_gate_n) begin
+    core_gate_rose = clk_edges;
+  end
+
+  always @(posedge core_reset_n) begin
+    core_reset_rose = clk_edges;
+  end
+
+  // Every register reset change sits on an edge of its own clock. A gate
+  // changes between edges only when its own pin falls.
   always @(core_reset_n) begin
-    if (watch_core_reset && (inject == "async_core" ? 1'b1 : rst_n) && scan_mode == 1'b0) begin
-      if ($realtime != last_clk_edge) begin
-        error("core reset changed between clk edges");
-      end
+    if (watch_resets && $realtime != last_clk_edge) begin
+      error("core reset changed between clk edges");
+    end
+  end
+
+  always @(dut.noc_reset_n) begin
+    if (watch_resets && $realtime != last_noc_edge) begin
+      error("NoC reset changed between noc_clk edges");
+    end
+  end
+
+  always @(dut.core_gate_n) begin
+    if (watch_resets && $realtime != last_clk_edge && (rst_n || dut.core_gate_n)) begin
+      error("core gate changed between clk edges without a fall of rst_n");
+    end
+  end
+
+  always @(dut.noc_gate_n) begin
+    if (watch_resets && $realtime != last_noc_edge && (noc_rst_n || dut.noc_gate_n)) begin
+      error("NoC gate changed between noc_clk edges without a fall of noc_rst_n");
     end
   end
 
@@ -749,53 +926,74 @@ module psb_cdc_unit_tb;
   task automatic run_reset_ctrl();
     int pin_edge;
     int stamp;
-    scan_mode = 1'b0;
     power_on_reset();
     wait_links_up();
+    watch_resets = 1'b1;
 
-    // rst_n asserts the core reset at once, off any edge
+    // rst_n closes the core gate at once and resets the core registers on
+    // a clk edge, off any edge of the pin
     for (int i = 0; i < 20; i++) begin
       @(posedge clk);
       #(0.137 + i * 0.041);
-      rst_n = 1'b0;
+      rst_n    = 1'b0;
+      pin_edge = clk_edges;
       #0.001;
-      if (core_reset_n !== 1'b0) begin
-        error("rst_n did not assert the core reset at once");
+      if (dut.core_gate_n !== 1'b0) begin
+        error("rst_n did not close the core gate at once");
       end
-      if (dut.u_reset_ctrl.noc_reset_n !== 1'b1) begin
+      if (dut.noc_reset_n !== 1'b1 || dut.noc_gate_n !== 1'b1) begin
         error("rst_n reached the NoC domain reset");
       end
+      @(negedge core_reset_n);
+      expect_edges("core reset from rst_n", clk_edges - pin_edge, 2, 3);
       #(reset_ps / 1000.0);
       rst_n    = 1'b1;
       pin_edge = clk_edges;
-      @(posedge core_reset_n);
-      expect_edges("core release", clk_edges - pin_edge, 2, 3);
       wait_links_up();
+      expect_edges("core gate release", core_gate_rose - pin_edge, 2, 3);
+      expect_edges("core register release", core_reset_rose - pin_edge, 2, 3);
     end
 
-    // noc_rst_n asserts the NoC reset at once and the core reset on a clk edge
-    watch_core_reset = 1'b1;
+    // noc_rst_n closes the NoC gate at once, and resets the NoC registers and
+    // the whole core domain on edges of their own clocks
     for (int i = 0; i < 20; i++) begin
       @(posedge noc_clk);
       #(0.211 + i * 0.057);
       noc_rst_n          = 1'b0;
       fill_router_rst_n  = 1'b0;
       drain_router_rst_n = 1'b0;
+      pin_edge = noc_edges;
+      stamp    = clk_edges;
       if (inject == "async_core") begin
-        rst_n = 1'b0;
+        force dut.u_reset_ctrl.core_pin_reset_n = 1'b0;
       end
-      pin_edge  = clk_edges;
       #0.001;
-      if (dut.u_reset_ctrl.noc_reset_n !== 1'b0) begin
-        error("noc_rst_n did not assert the NoC reset at once");
+      if (dut.noc_gate_n !== 1'b0) begin
+        error("noc_rst_n did not close the NoC gate at once");
       end
-      @(negedge core_reset_n);
-      expect_edges("core reset from noc_rst_n", clk_edges - pin_edge, 2, 3);
+      if (dut.core_gate_n !== 1'b1 && inject != "async_core") begin
+        error("noc_rst_n closed the core gate between clk edges");
+      end
+      fork
+        begin
+          @(negedge dut.noc_reset_n);
+          expect_edges("NoC reset from noc_rst_n", noc_edges - pin_edge, 2, 3);
+        end
+        begin
+          if (core_reset_n) begin
+            @(negedge core_reset_n);
+          end
+          expect_edges("core reset from noc_rst_n", clk_edges - stamp, 2, 3);
+          if (dut.core_gate_n !== 1'b0) begin
+            error("noc_rst_n reset the core registers but left the core gate open");
+          end
+        end
+      join
+      release dut.u_reset_ctrl.core_pin_reset_n;
       #(reset_ps / 1000.0);
-      rst_n     = 1'b1;
       noc_rst_n = 1'b1;
       pin_edge  = noc_edges;
-      @(posedge dut.u_reset_ctrl.noc_reset_n);
+      @(posedge dut.noc_reset_n);
       expect_edges("NoC release", noc_edges - pin_edge, 2, 3);
       stamp = noc_edges;
       fill_router_rst_n  = 1'b1;
@@ -806,39 +1004,19 @@ module psb_cdc_unit_tb;
       end
       wait_links_up();
     end
-    watch_core_reset = 1'b0;
 
-    // Core release handshake reaches the NoC side and back
+    // The NoC side learns of a core reset from the gate term, ahead of the
+    // core registers' reset
     @(posedge clk);
     #0.3;
     rst_n    = 1'b0;
     pin_edge = noc_edges;
     @(posedge dut.u_reset_ctrl.core_in_reset_noc);
-    expect_edges("NoC side sees the core reset", noc_edges - pin_edge, 2, 4);
+    expect_edges("NoC side sees the core reset", noc_edges - pin_edge, 2, 3);
     #(reset_ps / 1000.0);
     rst_n = 1'b1;
     wait_links_up();
-
-    // Scan mode: both domain resets follow their pins
-    traffic(1'b0);
-    #2000;
-    fill_router_rst_n  = 1'b0;
-    drain_router_rst_n = 1'b0;
-    scan_mode = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      #(1.37);
-      rst_n = i[0];
-      noc_rst_n = i[1];
-      #0.001;
-      if (core_reset_n !== rst_n || dut.u_reset_ctrl.noc_reset_n !== noc_rst_n) begin
-        error("scan mode does not pass the reset pins through");
-      end
-    end
-    rst_n     = 1'b1;
-    noc_rst_n = 1'b1;
-    #20;
-    scan_mode = 1'b0;
-    #20;
+    watch_resets = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -853,7 +1031,6 @@ module psb_cdc_unit_tb;
     noc_rst_n          = 1'b0;
     fill_router_rst_n  = 1'b0;
     drain_router_rst_n = 1'b0;
-    scan_mode          = 1'b0;
     scan_en            = 1'b0;
     mbist_start        = 1'b0;
     slice_fail_mask    = 0;
@@ -864,7 +1041,13 @@ module psb_cdc_unit_tb;
     invert_closed_header = 1'b0;
     claimed_id           = -1;
     credit_edges_max   = 0;
-    watch_core_reset   = 1'b0;
+    jump_errors        = 0;
+    jumps_seen         = 0;
+    fill_read_jump     = '{1'b0, 0.0, 0, 7'd0, 0};
+    fill_write_jump    = '{1'b0, 0.0, 0, 7'd0, 0};
+    drain_read_jump    = '{1'b0, 0.0, 0, 7'd0, 0};
+    drain_write_jump   = '{1'b0, 0.0, 0, 7'd0, 0};
+    watch_resets       = 1'b0;
     fill_up_alone      = 0;
     core_reset_n_before = 1'b1;
     drain_up_alone     = 0;
@@ -904,6 +1087,7 @@ module psb_cdc_unit_tb;
       "stall":        u_fill_consumer.pop_percent = 0;
       "early_credit": force dut.u_reset_ctrl.credit_enable_noc = 1'b1;
       "no_cut":       force dut.u_drain_fifo.u_noc_drain.cut = 1'b0;
+      "request_only": force dut.u_reset_ctrl.core_gate_noc = 1'b1;
       default:        ;
     endcase
 
