@@ -7,7 +7,7 @@ set site_name      asap7sc7p5t
 set block_masters  {psb_slice}
 set vt_flavors     {R L SL}
 set macro_masters  {fakeregfile_64x64}
-# Resets that the constraints bound with set_max_delay alone
+# Resets that the constraints take as false paths from their pins
 set asynchronous_ports {rst_n noc_rst_n}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR*}
 
@@ -133,6 +133,11 @@ set scan_min_flops       64
 set scan_corridor        {{50.0 30.0} {358.0 30.0}}
 set scan_hop_max         150.0
 set scan_flop_pattern    {^DFF(H|L)QNx([123])_ASAP7_75t_(R|L|SL)$}
+
+# The reset gate chains are set and clear flops, which have no scan twin.
+# They stay off the chains, and the pin gates that they drive are observed
+# in capture at upd_ready, fill_credit and drain_valid.
+set scan_exempt_flops    {u_reset_ctrl.*.u_gate_stage*}
 set scan_flop_template   {SDF\1x\2_ASAP7_75t_\3}
 set scan_in_port         scan_in
 set scan_out_port        scan_out

@@ -22,12 +22,22 @@ if {$enable_net eq "NULL"} {
 # anew under its own name and takes over the plain flop's nets.
 set flops {}
 set refused {}
+set exempt [expr {[info exists scan_exempt_flops] ? $scan_exempt_flops : {}}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [$inst getName]
     if {[regexp $scan_flop_pattern $master]} {
         lappend flops $inst
     } elseif {[string match DFF* $master]} {
-        lappend refused "[$inst getName] ($master)"
+        set kept_off 0
+        foreach pattern $exempt {
+            if {[string match $pattern $name]} {
+                set kept_off 1
+            }
+        }
+        if {!$kept_off} {
+            lappend refused "$name ($master)"
+        }
     }
 }
 if {[llength $refused]} {

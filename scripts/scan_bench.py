@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import pathlib
 import re
@@ -293,6 +294,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--edit", help="fault case applied to the chain order")
     parser.add_argument("--netlist-edit", help="fault case applied to the netlist, which is rewritten")
+    parser.add_argument("--exempt", action="append", default=[], metavar="PATTERN",
+                        help="registers kept off the chains by design, as the layout settings name them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -329,8 +332,12 @@ def main():
     # still runs, so that the log shows what the shift does with them.
     faults = []
     on_chains = {name for chain in chains for name, _ in chain["members"]}
+    kept_off = sorted(name for name in level_masters
+                      if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exempt))
+    if args.exempt and not kept_off:
+        fail(f"no register matches the exempt patterns {args.exempt}")
     loose = sorted(name for name, master in level_masters.items()
-                   if SEQUENTIAL.match(master) and name not in on_chains)
+                   if SEQUENTIAL.match(master) and name not in on_chains and name not in kept_off)
     if loose:
         faults.append(f"{len(loose)} registers are on no chain, such as {loose[:5]}")
     seen = {}
