@@ -17,7 +17,7 @@ CHECK_DIR    = $(BUILD)/checks
 KIT_VERILOG     = $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_MODELS = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_VERILOG)/empty.v
 MACRO_MODELS    = tb/models/psb_sim_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
-RTL_MODELS      = $(MACRO_MODELS) tb/models/icg_asap7.v
+RTL_MODELS      = $(MACRO_MODELS) tb/models/icg_asap7.v tb/models/dffasr_asap7.v
 SIM_COPY        = sed -E -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g'
 
 SIM_THREADS ?= 2
@@ -58,9 +58,13 @@ SCAN_TOP_NETLIST       ?= $(call latest_netlist,kiskadee_psb,$(TOP_LAYOUT_NETLIS
 SCAN_TOP_SLICE_NETLIST ?= $(call latest_netlist,psb_slice,$(SLICE_LAYOUT_NETLISTS))
 
 SCAN_SLICE_WORDS = --shift-clock clk --hold scan_en=1 --hold rst_n=1 --hold mbist_start=0
+# Registers that the layout settings keep off the chains
+SCAN_TOP_EXEMPT := $(shell sed -n 's/^set scan_exempt_flops *{\(.*\)}.*/\1/p' flow/kiskadee_psb.cfg.tcl)
+
 SCAN_TOP_WORDS   = --shift-clock scan_clk --hold scan_mode=1 --hold scan_en=1 --hold rst_n=1 \
                    --hold noc_rst_n=1 --hold clk=0 --hold noc_clk=0 --hold mbist_start=0 \
-                   --block-chains psb_slice=$(SCAN_SLICE_CHAINS) --ports $(dir $(SCAN_TOP_CHAINS))scan_ports.tsv
+                   --block-chains psb_slice=$(SCAN_SLICE_CHAINS) --ports $(dir $(SCAN_TOP_CHAINS))scan_ports.tsv \
+                   $(foreach pattern,$(SCAN_TOP_EXEMPT),--exempt '$(pattern)')
 
 # $(call scan_sim,TOP,DIR,NETLIST,CHAINS,GENERATOR WORDS,BLOCK NETLIST)
 define scan_sim
