@@ -126,6 +126,17 @@ from   = ["u_top_bist.u_noc_agent.fail"]
 to     = ["u_top_bist.remote_fail"]
 reason = "fail flag held with the acknowledge, qualified by the synchronized acknowledge"
 
+# The scan inputs of chains 0 to 13 run straight into the slices. The
+# functional constraints take them from setup (scan_en is held 0, and inside
+# a slice each pin reaches only the SI pin of its chain's first scan flop),
+# which makes them asynchronous to the check.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, static in func: scan_en is held 0, so the slices' first scan flops never load them"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
