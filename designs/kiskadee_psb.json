@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=hazards +seed=1",
-      "+test=hazards +seed=2",
+      "+test=hazards +seed=2 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=config +seed=1",
       "+test=config +seed=2",
       "+test=credits +seed=1",

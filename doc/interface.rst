@@ -415,9 +415,11 @@ fill link and the sender on the drain link.
      - The block's fill buffer is 64 flits deep. The credits that the block
        has granted, less the flits that it has received, never exceed 64.
    * - C5
-     - The block counts every drain credit sampled at edge R+4 or later, R
-       being its own release edge. It can hold up to 255, so the router's
-       drain buffer must not be deeper than 255 flits.
+     - The block counts every drain credit sampled at edge R+1 or later, R
+       being its own release edge. A router end that keeps rule C3 sends
+       none before the block's edge R+4. The block can hold up to 255
+       credits, so the router's drain buffer must not be deeper than 255
+       flits.
    * - C6
      - The block returns one fill credit for every flit that it receives,
        including flits that it discards (section 5). The cycle in which a
@@ -427,7 +429,7 @@ fill link and the sender on the drain link.
        block never takes one back, a core reset included.
 
 The router's end must keep rules C1 to C3 and count the block's fill credits
-from its own edge R+4, as the block does. No credit is then lost while the
+from its own edge R+4. No credit is then lost while the
 two ends' release edges differ by up to 12 ``noc_clk`` cycles in either
 order. A router end that leaves reset 12 cycles before the block sends its
 first drain credit at the block's edge R+4, and a block that leaves reset 12
@@ -490,7 +492,8 @@ signals from the fall.
        remaining flits is either its true data or all zeros. No further
        packet until the core sends one.
    * - ``drain_credit``
-     - Ignored until rule C5 allows. The count restarts at 0.
+     - Ignored up to the block's release edge R and counted from edge R+1
+       (rule C5). The count restarts at 0.
      - Counted as usual. The count is kept.
    * - ``mbist_done``, ``mbist_fail``
      - Low from no later than just after the fourth ``clk`` edge after

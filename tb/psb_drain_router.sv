@@ -21,6 +21,9 @@ module psb_drain_router (
   int          return_percent;
   bit          return_enable;
   bit          pulse;
+  bit          stray_enable;
+  int          stray_last;
+  int          stray_sent;
   logic [63:0] random_state;
 
   initial begin
@@ -33,6 +36,9 @@ module psb_drain_router (
     return_percent = 100;
     return_enable  = 1'b1;
     pulse          = 1'b0;
+    stray_enable   = 1'b0;
+    stray_last     = 2;
+    stray_sent     = 0;
     random_state   = 64'hbf58_476d_1ce4_e5b9;
   end
 
@@ -53,8 +59,27 @@ module psb_drain_router (
     owed += count;
   endtask
 
+  // Raises drain_credit at once, between edges, as one granted credit. A
+  // credit already on its way is kept and this one follows it.
+  task automatic credit_now();
+    if (pulse) begin
+      owed++;
+    end else begin
+      drain_credit = 1'b1;
+      pulse        = 1'b1;
+    end
+  endtask
+
   function automatic int outstanding();
     return granted - received + owed + int'(pulse);
+  endfunction
+
+  // At random during the reset, and always in the edges after it
+  function automatic bit stray_credit();
+    if (!stray_enable || (!noc_rst_n && random_percent() >= 50))
+      return 1'b0;
+    stray_sent++;
+    return 1'b1;
   endfunction
 
   function automatic int unsigned random_percent();
@@ -70,6 +95,9 @@ module psb_drain_router (
 
   // A credit counts as granted at the edge where the block samples it, so a
   // flit sampled at the same edge must already be covered by earlier credits.
+  // With stray_enable set, drain_credit is raised for sampling while
+  // noc_rst_n is low and up to edge stray_last after its rise. The block
+  // must ignore these credits, so they are not counted.
   always @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       owed          = 0;
@@ -77,7 +105,7 @@ module psb_drain_router (
       received      = 0;
       since_release = 0;
       pulse         = 1'b0;
-      drain_credit <= 1'b0;
+      drain_credit <= stray_credit();
     end else begin
       since_release++;
 
@@ -105,7 +133,7 @@ module psb_drain_router (
         pulse = 1'b1;
         owed--;
       end else begin
-        drain_credit <= 1'b0;
+        drain_credit <= since_release < stray_last && stray_credit();
       end
     end
   end

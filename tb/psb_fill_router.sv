@@ -28,6 +28,10 @@ module psb_fill_router (
   int          send_percent;
   bit          hold_until_credit;
   bit          in_packet;
+  bit          stray_enable;
+  bit          stray_valid;
+  int          stray_last;
+  int          stray_sent;
   logic [63:0] random_state;
 
   initial begin
@@ -41,6 +45,10 @@ module psb_fill_router (
     send_percent      = 100;
     hold_until_credit = 1'b0;
     in_packet         = 1'b0;
+    stray_enable      = 1'b0;
+    stray_valid       = 1'b0;
+    stray_last        = 2;
+    stray_sent        = 0;
     random_state      = 64'h9e37_79b9_7f4a_7c15;
   end
 
@@ -107,10 +115,39 @@ module psb_fill_router (
     return 32'(random_state[47:16]) % 100;
   endfunction
 
+  // A 256-row fill header with random other bits, so that a block which
+  // takes it swallows the packets behind it
+  function automatic logic [511:0] stray_flit();
+    logic [511:0] flit;
+    for (int word = 0; word < 8; word++) begin
+      void'(random_percent());
+      flit[64*word +: 64] = random_state;
+    end
+    flit[3:0]   = 4'd2;
+    flit[23:16] = 8'hff;
+    return flit;
+  endfunction
+
+  // At random during the reset, and always in the edges after it
+  task automatic send_stray();
+    if (stray_enable && (noc_rst_n || random_percent() < 50)) begin
+      fill_valid  <= 1'b1;
+      fill_data   <= stray_flit();
+      stray_valid <= 1'b1;
+      stray_sent++;
+    end else begin
+      fill_valid  <= 1'b0;
+      stray_valid <= 1'b0;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Credits and flits
   // --------------------------------------------------------------------------
 
+  // With stray_enable set, fill_valid is raised for sampling while
+  // noc_rst_n is low and up to edge stray_last after its rise. Such flits
+  // use no credit, and stray_valid marks them for the monitor.
   always @(posedge noc_clk) begin
     if (!noc_rst_n) begin
       queue_flit.delete();
@@ -122,9 +159,13 @@ module psb_fill_router (
       since_release     = 0;
       in_packet         = 1'b0;
       hold_until_credit = 1'b0;
-      fill_valid <= 1'b0;
+      send_stray();
     end else begin
       since_release++;
+      if (since_release < stray_last)
+        send_stray();
+      else
+        stray_valid <= 1'b0;
 
       if (fill_credit) begin
         if (since_release < FIRST_CYCLE)
@@ -148,7 +189,7 @@ module psb_fill_router (
         void'(queue_force.pop_front());
         credits--;
         flits_sent++;
-      end else begin
+      end else if (since_release >= stray_last) begin
         fill_valid <= 1'b0;
       end
     end

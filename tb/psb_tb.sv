@@ -21,9 +21,50 @@ module psb_tb;
   // rst_n, upd_ready rises within 16 clk cycles of the release, and BIST
   // ends within 50,000 clk cycles.
   localparam int  NOC_RESET_READY_EDGES   = 3;
+  // mbist_done and mbist_fail come from registers of the core domain, which
+  // a reset of either pin reaches through a two-stage synchronizer
+  localparam int  BIST_RESET_EDGES        = 4;
   localparam int  CORE_RESET_CREDIT_EDGES = 8;
   localparam int  READY_AFTER_RELEASE     = 16;
   localparam int  BIST_CYCLES             = 50000;
+
+  // The core domain leaves reset through two-stage synchronizers, so its
+  // synchronous-reset registers still load their reset values at the first
+  // two clk edges after the last pin rises. upd_ready, a register, can then
+  // rise no earlier than just after the third edge. The release handshake
+  // needs both synchronizers and a crossing back into noc_clk, so no fill
+  // credit returns, and no fill header is kept, at the first two noc_clk
+  // edges after rst_n rises.
+  localparam int  CORE_RELEASE_EDGES = 3;
+  localparam int  NOC_RELEASE_EDGES  = 2;
+
+  // Earliest edge after the rise of noc_rst_n at which the block's NoC end
+  // leaves reset (R of rule C3). A stray fill flit or drain credit sampled
+  // up to this edge meets logic in reset and must be ignored.
+  localparam int  NOC_RELEASE_FIRST = 2;
+
+  // Reset kinds, each pin low for exactly RESET_LENGTH_NS
+  localparam int  RESET_CORE       = 0;
+  localparam int  RESET_NOC        = 1;
+  localparam int  RESET_BOTH       = 2;
+  localparam int  RESET_CORE_FIRST = 3;
+  localparam int  RESET_NOC_FIRST  = 4;
+  localparam int  RESET_KINDS      = 5;
+
+  // mbist_start around a reset: low; high from before the reset until the
+  // caller lowers it; high except at the two clk edges that can sample it
+  // after rst_n rises; high only at those two edges
+  localparam int  MBIST_LOW  = 0;
+  localparam int  MBIST_HELD = 1;
+  localparam int  MBIST_MISS = 2;
+  localparam int  MBIST_HIT  = 3;
+
+  // Transfers between the clocks that the crossing sweeps reset into
+  localparam int  CROSS_FILL         = 0;
+  localparam int  CROSS_DRAIN        = 1;
+  localparam int  CROSS_CORE_RELEASE = 2;
+  localparam int  CROSS_NOC_RELEASE  = 3;
+  localparam real CROSS_STEP_NS      = 0.4;
 
   localparam int  STYLE_MODERATE = psb_stimulus::STYLE_MODERATE;
   localparam int  STYLE_SPECIAL  = psb_stimulus::STYLE_SPECIAL;
@@ -35,6 +76,7 @@ module psb_tb;
   int     lanes;
   int     timeout_us;
   int     iterations;
+  int     stray_credit_last;
   string  phase;
   string  slice_fault_path;
   string  fifo_fault_path;
@@ -71,6 +113,15 @@ module psb_tb;
   logic          mbist_start;
   logic          mbist_done;
   logic          mbist_fail;
+
+  // The register resets leave their synchronizers only at the second clk
+  // edge after power-up, so until then the design's assertions, which are
+  // disabled in reset, see an unknown reset in four-state simulation.
+  initial begin
+    $assertoff;
+    #3.2;
+    $asserton;
+  end
 
   initial begin
     clk         = 1'b0;
@@ -200,25 +251,29 @@ module psb_tb;
   int     noc_low_clk_edges;
   int     core_low_noc_edges;
   int     core_low_clk_edges;
+  int     core_release_clk_edges;
+  int     core_release_noc_edges;
   bit     outputs_checked;
   bit     bist_expected;
   realtime last_clk_rise;
   bit     bist_running;
 
   initial begin
-    clk_cycles         = 0;
-    checks_armed       = 1'b0;
-    transfers_accepted = 0;
-    windows_sent       = 0;
-    windows_kept       = 0;
-    rows_accepted      = 0;
-    noc_low_clk_edges  = 0;
-    core_low_noc_edges = 0;
-    core_low_clk_edges = 0;
-    outputs_checked    = 1'b0;
-    bist_expected      = 1'b0;
-    last_clk_rise      = 0.0;
-    bist_running       = 1'b0;
+    clk_cycles             = 0;
+    checks_armed           = 1'b0;
+    transfers_accepted     = 0;
+    windows_sent           = 0;
+    windows_kept           = 0;
+    rows_accepted          = 0;
+    noc_low_clk_edges      = 0;
+    core_low_noc_edges     = 0;
+    core_low_clk_edges     = 0;
+    core_release_clk_edges = 0;
+    core_release_noc_edges = 1000;
+    outputs_checked        = 1'b0;
+    bist_expected          = 1'b0;
+    last_clk_rise          = 0.0;
+    bist_running           = 1'b0;
   end
 
   // ==========================================================================
@@ -228,6 +283,19 @@ module psb_tb;
   // Armed just after time zero, once the pins have settled from a random or
   // all-ones start.
   initial #0.1 checks_armed = 1'b1;
+
+  // Pin gates act at once, without a clock edge
+  always @(negedge rst_n) begin
+    #0.001;
+    if (checks_armed && upd_ready !== 1'b0)
+      fail("upd_ready still high 1 ps after rst_n fell");
+  end
+
+  always @(negedge noc_rst_n) begin
+    #0.001;
+    if (checks_armed && (fill_credit !== 1'b0 || drain_valid !== 1'b0))
+      fail("fill_credit or drain_valid still high 1 ps after noc_rst_n fell");
+  end
 
   always @(posedge clk or negedge clk) begin
     if (checks_armed && rst_n === 1'b0 && upd_ready !== 1'b0)
@@ -277,7 +345,7 @@ module psb_tb;
   always @(negedge clk) begin
     if (noc_low_clk_edges >= NOC_RESET_READY_EDGES && upd_ready !== 1'b0)
       fail($sformatf("upd_ready high %0d clk edges into noc_rst_n", noc_low_clk_edges));
-    if ((noc_low_clk_edges >= NOC_RESET_READY_EDGES || core_low_clk_edges >= 2)
+    if ((noc_low_clk_edges >= BIST_RESET_EDGES || core_low_clk_edges >= BIST_RESET_EDGES)
         && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
       fail("mbist_done or mbist_fail high during a reset");
   end
@@ -316,10 +384,16 @@ module psb_tb;
       core_low_clk_edges = 0;
     else
       core_low_clk_edges++;
+    if (rst_n !== 1'b1 || noc_rst_n !== 1'b1)
+      core_release_clk_edges = 0;
+    else if (core_release_clk_edges < 1000)
+      core_release_clk_edges++;
 
     if (upd_valid === 1'b1 && upd_ready === 1'b1) begin
       if (!rst_n)
         fail("update link transfer while rst_n is low");
+      if (core_release_clk_edges >= 1 && core_release_clk_edges <= CORE_RELEASE_EDGES)
+        fail($sformatf("update link transfer at clk edge %0d after the reset release", core_release_clk_edges));
       // the core domain is about to be reset and drops the transfer
       if (noc_rst_n) begin
         model.accept(upd_op, upd_offset, upd_data, clk_cycles);
@@ -348,6 +422,9 @@ module psb_tb;
   int           fill_rows_seen;
   int           fill_headers_seen;
   int           fill_flits_seen;
+  realtime      fill_flit_time;
+  int           early_headers;
+  int           stray_flits;
 
   initial begin
     fill_data_left        = 0;
@@ -362,14 +439,20 @@ module psb_tb;
     fill_rows_seen        = 0;
     fill_headers_seen     = 0;
     fill_flits_seen       = 0;
+    fill_flit_time        = 0.0;
+    early_headers         = 0;
+    stray_flits           = 0;
   end
 
   // Between a core reset release and the first credit after it, a header
   // starts a packet with two outcomes; the router starts at most one there.
+  // A header in the first two noc_clk edges after the release has only one,
+  // because the release handshake cannot have completed.
   task automatic fill_flit(input logic [511:0] flit);
     int kind;
     int rows;
     fill_flits_seen++;
+    fill_flit_time = $realtime;
     if (fill_data_left == 0) begin
       kind = int'(flit[3:0]);
       rows = int'(flit[23:16]) + 1;
@@ -377,7 +460,9 @@ module psb_tb;
       fill_half_seen = 1'b0;
       fill_kept             = !fill_discard;
       fill_kept_alternative = fill_kept;
-      if (fill_discard && rst_n) begin
+      if (fill_discard && rst_n && core_release_noc_edges <= NOC_RELEASE_EDGES)
+        early_headers++;
+      if (fill_discard && rst_n && core_release_noc_edges > NOC_RELEASE_EDGES) begin
         if (alternative_open)
           fail("bench: two fill packets started between rst_n release and the first credit");
         alternative           = new model;
@@ -412,12 +497,23 @@ module psb_tb;
   endtask
 
   always @(posedge noc_clk) begin
+    if (rst_n !== 1'b1)
+      core_release_noc_edges = 0;
+    else if (core_release_noc_edges < 1000)
+      core_release_noc_edges++;
+    if (noc_rst_n === 1'b1 && core_release_noc_edges >= 1 && core_release_noc_edges <= NOC_RELEASE_EDGES
+        && fill_credit === 1'b1)
+      fail($sformatf("fill credit at noc_clk edge %0d after rst_n rose, before the release handshake",
+                     core_release_noc_edges));
+
     if (!noc_rst_n) begin
       fill_data_left = 0;
       fill_half_seen = 1'b0;
       fill_discard   = 1'b0;
     end else begin
-      if (fill_valid === 1'b1)
+      if (fill_valid === 1'b1 && fill_router.stray_valid)
+        stray_flits++;
+      else if (fill_valid === 1'b1)
         fill_flit(fill_data);
       if (fill_credit === 1'b1 && rst_n)
         fill_discard = 1'b0;
@@ -601,6 +697,7 @@ module psb_tb;
     if (drain_in_packet && drain_index == drain_length) begin
       drain_in_packet = 1'b0;
       drain_packets_seen++;
+      drain_end_time = $realtime;
     end
   endtask
 
@@ -914,18 +1011,37 @@ module psb_tb;
       fail($sformatf("upd_ready still low %0d clk cycles after the reset release", READY_AFTER_RELEASE));
   endtask
 
-  // An update presented before the reset ends, and a configuration and fill
-  // packet sent against the first credit after it.
+  // The first access after a reset: updates presented from early in the
+  // reset, and fill packets sent against the first credit after it. Plan 0
+  // makes two-row tiles, plan 1 puts a reserved transfer ahead of them, and
+  // plan 2 fills a 128-row tile at the reset value of TILE_SHIFT.
+  int first_access_plan;
+
+  initial first_access_plan = 0;
+
   task automatic first_access_updates(input int style);
-    gen_shift = 1;
-    push_update(0, style);
-    push_update(1, style);
-    push_update_shrink(0, style);
+    if (first_access_plan == 2) begin
+      gen_shift = 7;
+      repeat (3)
+        push_update(random_range(0, 127), style);
+      push_update_shrink(random_range(0, 127), style);
+    end else begin
+      gen_shift = 1;
+      if (first_access_plan == 1)
+        push_reserved();
+      push_update(0, style);
+      push_update(1, style);
+      push_update_shrink(0, style);
+    end
   endtask
 
   task automatic first_access_fills(input int style);
-    fill_router.push(header_flit(1, random_range(1, 256), 8'h00, (random32() & 32'hffff_fff8) | 32'd1), 1'b1);
-    send_fill(2, style);
+    if (first_access_plan == 2) begin
+      send_zero_fill(128);
+    end else begin
+      fill_router.push(header_flit(1, random_range(1, 256), 8'h00, (random32() & 32'hffff_fff8) | 32'd1), 1'b1);
+      send_fill(2, style);
+    end
   endtask
 
   task automatic first_access(input int style);
@@ -945,41 +1061,230 @@ module psb_tb;
     outputs_checked = 1'b1;
   endtask
 
-  // Asserts a reset for its minimum length. Traffic queued on the update
-  // link and unstarted fill packets are dropped. After a core reset alone the
-  // router holds new fill packets until the first credit after the release,
-  // because the block discards every packet that starts before it.
-  task automatic apply_reset(input bit core, input bit noc, input int order, input real gap_ns,
-                             input bit doomed_packet, input bit access);
-    realtime asserted;
+  // --------------------------------------------------------------------------
+  // Reset pulses
+  // --------------------------------------------------------------------------
+
+  realtime core_fall_time;
+  realtime noc_fall_time;
+  realtime core_pulse_ns;
+  realtime noc_pulse_ns;
+  realtime last_release_time;
+  bit      drain_credit_at_release;
+  int      resets_against_update;
+  int      resets_against_credit;
+  int      resets_against_flit;
+  int      mbist_misses;
+  int      resets_applied [RESET_KINDS];
+
+  initial begin
+    core_fall_time          = 0.0;
+    noc_fall_time           = 0.0;
+    core_pulse_ns           = 0.0;
+    noc_pulse_ns            = 0.0;
+    last_release_time       = 0.0;
+    drain_credit_at_release = 1'b0;
+    resets_against_update   = 0;
+    resets_against_credit   = 0;
+    resets_against_flit     = 0;
+    mbist_misses            = 0;
+    foreach (resets_applied[kind])
+      resets_applied[kind] = 0;
+  end
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    core_pulse_ns = $realtime - core_fall_time;
+
+  always @(negedge noc_rst_n)
+    noc_fall_time = $realtime;
+
+  always @(posedge noc_rst_n)
+    noc_pulse_ns = $realtime - noc_fall_time;
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      RESET_CORE:       return "rst_n";
+      RESET_NOC:        return "noc_rst_n";
+      RESET_BOTH:       return "rst_n and noc_rst_n together";
+      RESET_CORE_FIRST: return "rst_n, then noc_rst_n";
+      default:          return "noc_rst_n, then rst_n";
+    endcase
+  endfunction
+
+  // Counts the handshakes that would complete at the next edge if the pin
+  // that falls now did not stop them, so that the pin checks are seen to
+  // have met one.
+  task automatic note_offers(input bit core, input bit noc);
+    if (core && upd_valid === 1'b1 && upd_ready === 1'b1)
+      resets_against_update++;
+    if (noc && fill_credit === 1'b1)
+      resets_against_credit++;
+    if (noc && drain_valid === 1'b1)
+      resets_against_flit++;
+  endtask
+
+  function automatic realtime noc_edge_before(input realtime when);
+    return noc_phase_ns + $floor((when - noc_phase_ns) / NOC_PERIOD_NS) * NOC_PERIOD_NS;
+  endfunction
+
+  // A fill packet of the given rows whose data flits look like zero-fill
+  // headers, so that a block which drops the header but keeps the data
+  // shows it
+  function automatic void discard_packet(input logic [511:0] header, input int rows,
+                                          ref logic [511:0] flits [$]);
+    logic [1023:0] row;
+    flits.push_back(header);
+    for (int index = 0; index < rows; index++) begin
+      row          = random_row(STYLE_MODERATE);
+      row[3:0]     = 4'd3;
+      row[23:16]   = 8'(random_range(0, 255));
+      row[515:512] = 4'd3;
+      row[535:528] = 8'(random_range(0, 255));
+      flits.push_back(row[511:0]);
+      flits.push_back(row[1023:512]);
+    end
+  endfunction
+
+  // The router sends the header at the last noc_clk edge before the
+  // release, so that the block samples it at the first edge after.
+  task automatic send_early_packet(input realtime release_time);
+    logic [511:0] flits [$];
+    int           rows;
+    wait_until(noc_edge_before(release_time) - 0.3);
+    if (fill_router.credits == 0)
+      return;
+    rows = random_range(1, 4);
+    discard_packet(header_flit(2, rows, 8'(random32()), random32()), rows, flits);
+    fill_router.insert_packet(flits);
+  endtask
+
+  // mbist_start at each clk edge after rst_n rises: level from the first to
+  // the last given edge, and the other level before and after, up to edge 12
+  task automatic mbist_window(input int first, input int last, input bit level);
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      mbist_start = (edge_number >= first && edge_number <= last) ? level : !level;
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    mbist_start = 1'b0;
+  endtask
+
+  // Drives one reset of the given kind, from the present time moved clear of
+  // the clock edges, and returns when the last pin rises. Each pin is low
+  // for exactly RESET_LENGTH_NS. With two pins the second falls gap_ns
+  // after the first, so the two pulses overlap. Traffic queued on the update
+  // link is dropped, and the first access is presented from the fourth clk
+  // edge of the reset on, when upd_ready must already be low. After a core
+  // reset alone the router drops its unstarted fill packets and holds new
+  // ones until the first credit after the release, because the block
+  // discards every packet that starts before it. An early packet is sent
+  // against the first noc_clk edge after that release.
+  task automatic apply_reset(input int kind, input real gap_ns, input bit doomed_packet, input bit access,
+                             input bit early_packet, input int mbist_plan);
+    realtime first_fall;
+    realtime second_fall;
+    bit      core_alone;
+
     wait_until(clear_of_edges($realtime));
-    asserted = $realtime;
-    if (core)
-      rst_n = 1'b0;
-    if (noc)
-      noc_rst_n = 1'b0;
+    first_fall  = $realtime;
+    second_fall = clear_of_edges(first_fall + gap_ns);
+    core_alone  = kind == RESET_CORE;
+    resets_applied[kind]++;
+
+    if (mbist_plan == MBIST_MISS)
+      mbist_start = 1'b1;
+    note_offers(kind != RESET_NOC && kind != RESET_NOC_FIRST, kind != RESET_CORE && kind != RESET_CORE_FIRST);
+    case (kind)
+      RESET_CORE, RESET_CORE_FIRST: rst_n = 1'b0;
+      RESET_NOC, RESET_NOC_FIRST:   noc_rst_n = 1'b0;
+      default: begin
+        rst_n     = 1'b0;
+        noc_rst_n = 1'b0;
+      end
+    endcase
     array.clear();
     gen_reset();
-    if (core && !noc) begin
+    if (core_alone) begin
       fill_router.drop_unstarted();
       if (doomed_packet && fill_router.credits > fill_router.pending + 1)
         send_fill(random_range(1, 40), STYLE_SPECIAL);
+      gen_reset();
     end
 
-    wait_until(clear_of_edges(asserted + RESET_LENGTH_NS - 2.0 * NOC_PERIOD_NS));
-    gen_reset();
-    if (access)
-      first_access_updates(STYLE_MODERATE);
-    if (core && !noc) begin
-      fill_router.drop_unstarted();
-      fill_router.hold_until_credit = 1'b1;
-      if (access)
-        first_access_fills(STYLE_MODERATE);
-    end
+    fork
+      if (kind == RESET_CORE_FIRST || kind == RESET_NOC_FIRST) begin
+        wait_until(second_fall);
+        note_offers(kind == RESET_NOC_FIRST, kind == RESET_CORE_FIRST);
+        if (kind == RESET_CORE_FIRST)
+          noc_rst_n = 1'b0;
+        else
+          rst_n = 1'b0;
+        wait_until(second_fall + RESET_LENGTH_NS);
+        if (kind == RESET_CORE_FIRST)
+          noc_rst_n = 1'b1;
+        else
+          rst_n = 1'b1;
+        last_release_time = $realtime;
+      end
 
-    wait_until(clear_of_edges(asserted + RESET_LENGTH_NS));
-    release_resets(core, noc, order, gap_ns);
-    if (noc && access)
+      begin
+        wait_until(first_fall + RESET_LENGTH_NS);
+        case (kind)
+          RESET_CORE, RESET_CORE_FIRST: rst_n = 1'b1;
+          RESET_NOC, RESET_NOC_FIRST:   noc_rst_n = 1'b1;
+          default: begin
+            rst_n     = 1'b1;
+            noc_rst_n = 1'b1;
+          end
+        endcase
+        if (core_alone && drain_credit_at_release)
+          drain_router.credit_now();
+        if (kind != RESET_CORE_FIRST && kind != RESET_NOC_FIRST)
+          last_release_time = $realtime;
+      end
+
+      begin
+        repeat (CORE_RELEASE_EDGES + 1)
+          @(posedge clk);
+        @(negedge clk);
+        if (access)
+          first_access_updates(STYLE_MODERATE);
+      end
+
+      if (core_alone) begin
+        wait_until(first_fall + RESET_LENGTH_NS - 2.0 * NOC_PERIOD_NS);
+        fill_router.drop_unstarted();
+        fill_router.hold_until_credit = 1'b1;
+        if (access)
+          first_access_fills(STYLE_MODERATE);
+        if (early_packet)
+          send_early_packet(first_fall + RESET_LENGTH_NS);
+      end
+    join
+
+    #0.001;
+    if (kind != RESET_NOC && (core_pulse_ns < RESET_LENGTH_NS - 0.0005 || core_pulse_ns > RESET_LENGTH_NS + 0.0005))
+      fail($sformatf("bench: rst_n low for %0.4f ns", core_pulse_ns));
+    if (kind != RESET_CORE && (noc_pulse_ns < RESET_LENGTH_NS - 0.0005 || noc_pulse_ns > RESET_LENGTH_NS + 0.0005))
+      fail($sformatf("bench: noc_rst_n low for %0.4f ns", noc_pulse_ns));
+
+    if (mbist_plan == MBIST_MISS || mbist_plan == MBIST_HIT) begin
+      if (kind != RESET_CORE)
+        fail("bench: mbist_start window after a reset other than rst_n alone");
+      if (mbist_plan == MBIST_MISS)
+        mbist_misses++;
+      fork
+        mbist_window(3, 4, mbist_plan == MBIST_HIT);
+      join_none
+    end
+    if (mbist_plan == MBIST_LOW || mbist_plan == MBIST_MISS)
+      fork
+        expect_ready();
+      join_none
+    if (kind != RESET_CORE && access)
       first_access_fills(STYLE_MODERATE);
   endtask
 
@@ -993,7 +1298,7 @@ module psb_tb;
       "hazards":  return 40;
       "config":   return 60;
       "credits":  return 40;
-      "resets":   return 80;
+      "resets":   return 600;
       "bist":     return 500;
       default:    return 80;
     endcase
@@ -1612,7 +1917,7 @@ module psb_tb;
       fill_router.push(header_flit(kinds[index], 256, 8'(random32()), random32()), 1'b1);
       wait_fill_sent(200);
       wait_noc(4);
-      apply_reset(1'b1, 1'b0, 0, 0.0, 1'b0, 1'b1);
+      apply_reset(RESET_CORE, 0.0, 1'b0, 1'b1, 1'b0, MBIST_LOW);
       wait_quiet(2000);
     end
   endtask
@@ -1731,68 +2036,60 @@ module psb_tb;
     wait_until(clear_of_edges($realtime - 0.01 + offset_ns));
   endtask
 
-  task automatic reset_iteration(input int kind, input int sweep, input int sweeps, input int style);
-    bit  core;
-    bit  noc;
-    bit  mid_drain;
-    int  order;
-    real offset_ns;
-    real gap_ns;
+  function automatic real random_gap();
+    return real'(random_range(100, 19900)) / 1000.0;
+  endfunction
 
-    core      = (kind == 0 || kind == 1 || kind == 4);
-    noc       = (kind == 2 || kind == 3 || kind == 4);
-    mid_drain = (kind == 1 || kind == 3);
-    order     = random_range(0, 2);
-    gap_ns    = real'(random_range(1, 5)) * NOC_PERIOD_NS + real'(random_range(0, 999)) / 1000.0;
-    offset_ns = real'(sweep) * 6.0 / real'(sweeps) + real'(random_range(0, 999)) / 1000.0 * 6.0 / real'(sweeps);
-    if (core && noc)
-      phase = "rst_n and noc_rst_n";
-    else if (core)
-      phase = "rst_n";
-    else
-      phase = "noc_rst_n";
-    if (mid_drain)
-      set_phase({phase, $sformatf(" in mid drain packet, %0.3f ns after a flit", offset_ns)});
-    else
-      set_phase({phase, $sformatf(" in mid fill packet, %0.3f ns after a flit", offset_ns)});
+  function automatic int random_plan();
+    return random_percent(10) ? 2 : random_range(0, 1);
+  endfunction
 
-    window_packet_kept = 1'b0;
-    start_background(8, style);
-    trigger(mid_drain, mid_drain ? random_range(1, 12) : random_range(2, 14), offset_ns);
-    apply_reset(core, noc, order, gap_ns, random_percent(60), 1'b1);
-    if (core && !noc)
-      send_window_packet(sweep % 12);
+  // A kept window packet is the first tile, which leaves the tile of the
+  // first access for one more shrink.
+  task automatic finish_reset();
     wait_resolved(4000);
-    // a kept window packet is the first tile, which leaves the two rows
-    // of the first access for one more shrink
     if (window_packet_kept) begin
       array.push(2'd1, 8'd0, '0);
       windows_kept++;
     end
-    wait_quiet(4000);
+    wait_quiet(8000);
+  endtask
+
+  task automatic reset_iteration(input int kind, input bit mid_drain, input int sweep, input int sweeps,
+                                 input int style);
+    real   offset_ns;
+    bit    early;
+    string link;
+
+    offset_ns = real'(sweep) * 6.0 / real'(sweeps) + real'(random_range(0, 999)) / 1000.0 * 6.0 / real'(sweeps);
+    if (mid_drain)
+      link = "drain";
+    else
+      link = "fill";
+    set_phase($sformatf("%s in mid %s packet, %0.3f ns after a flit", reset_name(kind), link, offset_ns));
+
+    window_packet_kept = 1'b0;
+    first_access_plan  = random_plan();
+    early              = kind == RESET_CORE && random_percent(50);
+    start_background(8, style);
+    trigger(mid_drain, mid_drain ? random_range(1, 12) : random_range(2, 14), offset_ns);
+    apply_reset(kind, random_gap(), !early && random_percent(60), 1'b1, early,
+                kind == RESET_CORE ? MBIST_MISS : MBIST_LOW);
+    if (kind == RESET_CORE && !early)
+      send_window_packet(sweep % 12);
+    finish_reset();
   endtask
 
   // A 128-row fill that starts delay noc_clk cycles after a core reset
-  // ends, before the first credit. Its data flits look like zero-fill
-  // headers, so a block that drops the header but keeps the data shows it.
+  // ends, before the first credit
   task automatic send_window_packet(input int delay);
-    logic [511:0]  flits [$];
-    logic [1023:0] row;
+    logic [511:0] flits [$];
     wait_noc(delay);
     if (!fill_router.hold_until_credit || fill_router.credits == 0)
       return;
     window_header = header_flit(2, 128, 8'(random32()), random32());
     window_armed  = 1'b1;
-    flits.push_back(window_header);
-    for (int index = 0; index < 128; index++) begin
-      row          = random_row(STYLE_MODERATE);
-      row[3:0]     = 4'd3;
-      row[23:16]   = 8'(random_range(0, 255));
-      row[515:512] = 4'd3;
-      row[535:528] = 8'(random_range(0, 255));
-      flits.push_back(row[511:0]);
-      flits.push_back(row[1023:512]);
-    end
+    discard_packet(window_header, 128, flits);
     fill_router.insert_packet(flits);
     windows_sent++;
   endtask
@@ -1807,32 +2104,252 @@ module psb_tb;
     end
   endtask
 
-  task automatic test_resets();
+  // --------------------------------------------------------------------------
+  // Drain credits across resets
+  // --------------------------------------------------------------------------
+
+  task automatic expect_drain_flits(input int total, input string what);
+    longint deadline;
+    deadline = clk_cycles + 3000;
+    while (drain_router.received < total) begin
+      if (clk_cycles > deadline)
+        fail($sformatf("%0d of %0d drain flits sent %s: %s", drain_router.received, total, what, status()));
+      @(negedge clk);
+    end
+    wait_noc(100);
+    if (drain_router.received != total)
+      fail($sformatf("%0d drain flits sent %s, %0d expected", drain_router.received, what, total));
+  endtask
+
+  // The router stops returning drain credits, so the block must send exactly
+  // the flits that it holds credits for. After each reset that includes
+  // noc_rst_n it holds the 3 that the router grants and none of the stray
+  // credits. After rst_n alone it holds the credit left from before, one
+  // granted during the reset and one sampled at the first noc_clk edge after
+  // it. The first access gives a drain packet of 5 flits each time.
+  task automatic drain_credit_accounts();
+    int held;
+    int base;
+
+    drain_router.return_enable = 1'b0;
+    drain_router.depth         = 3;
+    for (int kind = RESET_NOC; kind < RESET_KINDS; kind++) begin
+      set_phase($sformatf("drain credits after %s", reset_name(kind)));
+      wait_quiet(4000);
+      first_access_plan = 0;
+      apply_reset(kind, random_gap(), 1'b0, 1'b1, 1'b0, MBIST_LOW);
+      expect_drain_flits(3, "against 3 credits after the reset");
+      drain_router.grant(3);
+      expect_drain_flits(5, "after 3 more credits");
+      wait_quiet(4000);
+
+      set_phase("drain credits held over rst_n");
+      held = drain_router.outstanding();
+      base = drain_router.received;
+      drain_credit_at_release = 1'b1;
+      fork
+        begin
+          #(RESET_LENGTH_NS / 2.0);
+          drain_router.grant(1);
+        end
+      join_none
+      apply_reset(RESET_CORE, 0.0, 1'b0, 1'b1, 1'b1, MBIST_LOW);
+      drain_credit_at_release = 1'b0;
+      expect_drain_flits(base + held + 2, $sformatf("against %0d credits held over rst_n", held + 2));
+      drain_router.grant(5 - held - 2);
+      wait_quiet(4000);
+    end
+    drain_router.depth         = 64;
+    drain_router.return_enable = 1'b1;
+    drain_router.grant(64 - drain_router.outstanding());
+    wait_quiet(4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Crossing sweeps
+  // --------------------------------------------------------------------------
+
+  // Port events after a mark: the first fill credit, the first clk edge with
+  // upd_ready high, the end of the last drain packet and the last update
+  // transfer
+  realtime first_credit_time;
+  realtime first_ready_time;
+  realtime drain_end_time;
+  realtime transfer_time;
+
+  initial begin
+    first_credit_time = -1.0;
+    first_ready_time  = -1.0;
+    drain_end_time    = -1.0;
+    transfer_time     = -1.0;
+  end
+
+  always @(posedge noc_clk)
+    if (fill_credit === 1'b1 && first_credit_time < 0.0)
+      first_credit_time = $realtime;
+
+  always @(posedge clk) begin
+    if (upd_ready === 1'b1 && first_ready_time < 0.0)
+      first_ready_time = $realtime;
+    if (upd_valid === 1'b1 && upd_ready === 1'b1)
+      transfer_time = $realtime;
+  end
+
+  task automatic mark_events();
+    first_credit_time = -1.0;
+    first_ready_time  = -1.0;
+    drain_end_time    = -1.0;
+  endtask
+
+  function automatic string transfer_name(input int transfer);
+    case (transfer)
+      CROSS_FILL:         return "a fill flit and its credit";
+      CROSS_DRAIN:        return "a one-row drain packet";
+      CROSS_CORE_RELEASE: return "the release after rst_n";
+      default:            return "the release after noc_rst_n";
+    endcase
+  endfunction
+
+  // Starts one transfer from an idle block and returns the time of its
+  // first edge: the edge that samples the fill flit, the edge of the shrink
+  // on the update link, or the last pin's rise
+  task automatic start_transfer(input int transfer, output realtime start);
     int count;
-    int order;
+    wait_quiet(8000);
+    mark_events();
+    case (transfer)
+      CROSS_FILL: begin
+        count = fill_flits_seen;
+        send_config(8'h00, (random32() & 32'hffff_fff8) | 32'(gen_shift));
+        while (fill_flits_seen == count) begin
+          @(posedge noc_clk);
+          #0.01;
+        end
+        start = fill_flit_time;
+      end
+      CROSS_DRAIN: begin
+        send_shift(0);
+        send_fill(1, STYLE_MODERATE);
+        wait_fill_sent(2000);
+        wait_clk(40);
+        count = transfers_accepted;
+        push_shrink();
+        wait_accepted(count + 1, 2000);
+        start = transfer_time;
+      end
+      default: begin
+        first_access_plan = 0;
+        if (transfer == CROSS_CORE_RELEASE)
+          apply_reset(RESET_CORE, 0.0, 1'b0, 1'b1, 1'b1, MBIST_LOW);
+        else
+          apply_reset(RESET_NOC, 0.0, 1'b0, 1'b1, 1'b0, MBIST_LOW);
+        start = last_release_time;
+        mark_events();
+      end
+    endcase
+  endtask
+
+  // Length of a transfer measured without a reset: to the edge that samples
+  // the fill credit, to the last drain flit and the read pointer's crossing
+  // back, or to the first credit and upd_ready after the release
+  task automatic measure_transfer(input int transfer, input realtime start, output realtime length);
+    realtime last;
+    case (transfer)
+      CROSS_FILL:  last = first_credit_time;
+      CROSS_DRAIN: last = drain_end_time + 3.0 * period_ns;
+      default:     last = (first_credit_time > first_ready_time) ? first_credit_time : first_ready_time;
+    endcase
+    if (first_credit_time < 0.0 || (transfer == CROSS_DRAIN && drain_end_time < 0.0)
+        || (transfer >= CROSS_CORE_RELEASE && first_ready_time < 0.0))
+      fail($sformatf("bench: %s not seen to end", transfer_name(transfer)));
+    length = last - start + NOC_PERIOD_NS;
+  endtask
+
+  // Every reset kind at every step through the transfer, each at a random
+  // point within its step
+  task automatic crossing_sweep(input int transfer);
+    realtime start;
+    realtime length;
+    real     offset_ns;
+    int      steps;
+
+    set_phase($sformatf("%s without a reset", transfer_name(transfer)));
+    first_access_plan = 0;
+    start_transfer(transfer, start);
+    wait_quiet(8000);
+    measure_transfer(transfer, start, length);
+    steps  = int'($ceil(length / CROSS_STEP_NS));
+    $display("%s: %0.3f ns from its first edge to its end, %0d steps", transfer_name(transfer), length, steps);
+
+    for (int step = 0; step < steps; step++)
+      for (int kind = 0; kind < RESET_KINDS; kind++) begin
+        offset_ns          = (real'(step) + real'(random_range(0, 999)) / 1000.0) * CROSS_STEP_NS;
+        window_packet_kept = 1'b0;
+        first_access_plan  = random_plan();
+        start_transfer(transfer, start);
+        set_phase($sformatf("%s %0.3f ns into %s", reset_name(kind), offset_ns, transfer_name(transfer)));
+        wait_until(start + offset_ns);
+        apply_reset(kind, random_gap(), 1'b0, 1'b1, kind == RESET_CORE, MBIST_LOW);
+        finish_reset();
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    int    count;
+    int    order;
+    string text;
 
     set_phase("power-up from a random state");
     order = seed % 3;
     power_up(order, real'(random_range(1, 4)) * NOC_PERIOD_NS + 0.3, 1'b1);
     wait_quiet(2000);
+    fill_router.stray_enable  = 1'b1;
+    fill_router.stray_last    = NOC_RELEASE_FIRST;
+    drain_router.stray_enable = 1'b1;
+    drain_router.stray_last   = stray_credit_last;
 
-    // assertion times sweep 0 to 6 ns after a flit, over the pointer
-    // crossing that the flit starts
+    drain_credit_accounts();
+
+    // Assertion times sweep 0 to 6 ns after a flit in mid-traffic
     count = (iterations > 0) ? iterations : 16;
     for (int sweep = 0; sweep < count; sweep++) begin
-      reset_iteration(0, sweep, count, STYLE_MODERATE);
-      reset_iteration(1, sweep, count, STYLE_MODERATE);
+      reset_iteration(RESET_CORE, 1'b0, sweep, count, STYLE_MODERATE);
+      reset_iteration(RESET_CORE, 1'b1, sweep, count, STYLE_MODERATE);
       if (sweep % 4 == 0) begin
-        reset_iteration(2, sweep, count, STYLE_MODERATE);
-        reset_iteration(3, sweep, count, STYLE_MODERATE);
+        reset_iteration(RESET_NOC, 1'b0, sweep, count, STYLE_MODERATE);
+        reset_iteration(RESET_NOC, 1'b1, sweep, count, STYLE_MODERATE);
       end
       if (sweep % 2 == 1)
-        reset_iteration(4, sweep, count, STYLE_SPECIAL);
+        reset_iteration(random_range(RESET_BOTH, RESET_NOC_FIRST), random_percent(50), sweep, count, STYLE_SPECIAL);
     end
-    $display("resets: %0d cut drain packets, %0d zero flits, %0d of %0d fill packets started before the first credit kept",
-             drain_cut_packets, drain_zero_flits, windows_kept, windows_sent);
+
+    crossing_sweep(CROSS_FILL);
+    crossing_sweep(CROSS_DRAIN);
+    crossing_sweep(CROSS_CORE_RELEASE);
+    crossing_sweep(CROSS_NOC_RELEASE);
+
+    text = "resets applied:";
+    for (int kind = 0; kind < RESET_KINDS; kind++)
+      text = {text, $sformatf(" %s %0d;", reset_name(kind), resets_applied[kind])};
+    $display("%s", text);
+    $display("resets: %0d cut drain packets, %0d zero flits, %0d of %0d window packets kept, %0d early headers",
+             drain_cut_packets, drain_zero_flits, windows_kept, windows_sent, early_headers);
+    $display("resets: asserted against %0d update transfers, %0d fill credits, %0d drain flits",
+             resets_against_update, resets_against_credit, resets_against_flit);
+    $display("resets: %0d stray fill flits (%0d after a release), %0d stray drain credits, %0d mbist_start samples missed",
+             fill_router.stray_sent, stray_flits, drain_router.stray_sent, mbist_misses);
     if (drain_cut_packets == 0)
       fail("no drain packet was cut by a core reset");
+    if (early_headers == 0)
+      fail("no fill header at the first noc_clk edges after rst_n rose");
+    if (resets_against_update == 0 || resets_against_credit == 0 || resets_against_flit == 0)
+      fail("a pin check met no handshake at a reset");
+    if (stray_flits == 0 || drain_router.stray_sent == 0)
+      fail("no stray flit after a release or no stray drain credit");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1868,18 +2385,20 @@ module psb_tb;
   endtask
 
   // Runs BIST with the fault set above from a reset of both pins, or of rst_n
-  // alone in mid-traffic. The fault is removed before traffic resumes.
+  // alone in mid-traffic. After rst_n alone mbist_start is high only at the
+  // two clk edges that can sample it. The fault is removed before traffic
+  // resumes.
   task automatic run_bist(input bit core_only);
     bit expect_fail;
     expect_fail   = psb_sim_pkg::fault_instance != "";
-    mbist_start   = 1'b1;
     bist_expected = 1'b1;
     if (core_only) begin
       start_background(8, STYLE_MODERATE);
       trigger(1'b1, random_range(1, 12), real'(random_range(0, 4000)) / 1000.0);
-      apply_reset(1'b1, 1'b0, 0, 0.0, 1'b1, 1'b1);
+      apply_reset(RESET_CORE, 0.0, 1'b1, 1'b1, 1'b0, MBIST_HIT);
     end else begin
-      apply_reset(1'b1, 1'b1, random_range(0, 2), real'(random_range(1, 4)) * NOC_PERIOD_NS, 1'b0, 1'b0);
+      mbist_start = 1'b1;
+      apply_reset(random_range(RESET_BOTH, RESET_NOC_FIRST), random_gap(), 1'b0, 1'b0, 1'b0, MBIST_HELD);
     end
     bist_running = 1'b1;
     wait_bist_done();
@@ -1976,7 +2495,7 @@ module psb_tb;
     run_bist(1'b1);
 
     set_phase("mbist_start in mid-traffic");
-    apply_reset(1'b1, 1'b1, 0, 0.0, 1'b0, 1'b0);
+    apply_reset(RESET_BOTH, 0.0, 1'b0, 1'b0, 1'b0, MBIST_LOW);
     bist_expected = 1'b0;
     start_background(12, STYLE_MODERATE);
     wait_clk(random_range(60, 200));
@@ -2094,6 +2613,8 @@ module psb_tb;
       iterations = 0;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       timeout_us = 0;
+    if (!$value$plusargs("stray_credit_last=%d", stray_credit_last))
+      stray_credit_last = NOC_RELEASE_FIRST;
     slice_fault_path = "";
     fifo_fault_path  = "";
     phase = "start";

@@ -188,3 +188,38 @@ lanes4-case-%:
 check-lanes4-cases:
 	@if [ -z "$(LANES4_CASES)" ]; then echo "check-lanes4-cases: no case found"; exit 1; fi
 	$(foreach case,$(LANES4_CASES),$(call lanes4_case,$(case)))
+
+# ----------------------------------------------------------------------------
+# Reset faulty cases
+# ----------------------------------------------------------------------------
+
+# Each case applies its RTL patch to a copy of rtl/, runs the bench runs that
+# it lists, and must fail on every line that its expect file gives.
+RESET_CASES    = $(patsubst tests/cases/%/expect,%,$(sort $(wildcard tests/cases/resets_*/expect)))
+RESET_CASE_DIR = $(BENCH_BUILD)/reset_cases
+
+.PHONY: check-reset-cases
+check-reset-cases:
+	@if [ -z "$(RESET_CASES)" ]; then echo "check-reset-cases: no case found"; exit 1; fi
+	@status=0; \
+	for case in $(RESET_CASES); do \
+	    build=$(RESET_CASE_DIR)/$$case; \
+	    rm -rf $$build && mkdir -p $$build && cp -r rtl $$build/rtl \
+	      && patch -s -p1 -d $$build < tests/cases/$$case/rtl.patch \
+	      || { echo "$$case: the patch does not apply"; status=1; continue; }; \
+	    if $(MAKE) --no-print-directory bench BENCH_BUILD=$$build/bench BENCH_RUNS=tests/cases/$$case/runs.txt \
+	         BENCH_RTL="$(patsubst rtl/%,$$build/rtl/%,$(BENCH_RTL))" > $$build/bench.log 2>&1; then \
+	        echo "$$case: the bench passed a faulty design"; status=1; continue; \
+	    fi; \
+	    missing=0; \
+	    while IFS= read -r line; do \
+	        [ -z "$$line" ] && continue; \
+	        cat $$build/bench/verilator/run*.log | grep -qE "$$line" || { echo "$$case: no line matches $$line"; missing=1; }; \
+	    done < tests/cases/$$case/expect; \
+	    if [ $$missing -eq 0 ]; then \
+	        echo "$$case: failed as it must:"; cat $$build/bench/verilator/run*.log | grep -m 3 -E -f tests/cases/$$case/expect | sed 's/^/    /'; \
+	    else \
+	        tail -n 15 $$build/bench.log; status=1; \
+	    fi; \
+	done; \
+	exit $$status
