@@ -110,3 +110,182 @@ proc block_insertion {master corner} {
     }
     return $block_insertion_cache($master,$corner)
 }
+
+# ----------------------------------------------------------------------------
+# Core clock groups
+# ----------------------------------------------------------------------------
+
+# The core trunk ends at the slices' clock pins and at taps (clock_tap_*),
+# each of which drives one clock gate or a tree of the builder. A group is
+# one slice, whose registers stand at the pin's arrival plus the mean of the
+# least and most insertion of its view, or the registers behind one tap.
+proc clock_groups {} {
+    global block_masters
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_tap_* [$inst getName]]} {
+            dict set groups [string range [$inst getName] 10 end] [$inst findITerm A]
+        } elseif {[[$inst getMaster] getName] in $block_masters} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+                dict set groups [$inst getName] $iterm
+            }
+        }
+    }
+    return $groups
+}
+
+# Registers behind a net, through buffers, inverters and clock gates
+proc sinks_behind {net_name} {
+    set sinks {}
+    set nets [get_nets $net_name]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_property $pin instance]
+            if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+                lappend sinks $pin
+            } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]
+                    || [get_property $inst is_clock_gate]} {
+                foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                    lappend nets {*}[get_nets -quiet -of_objects $output]
+                }
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean, least and most latency of a clock at some pins
+proc arrival_range {pins clock corner} {
+    set arrivals {}
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "clock groups: no arrival of $clock at [llength $pins] pins"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc group_latencies {groups corner} {
+    set latencies [dict create]
+    dict for {name input} $groups {
+        set inst [$input getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+            lassign [block_insertion [[$inst getMaster] getName] $corner] least most
+            set insertion [expr {($least + $most) / 2.0}]
+            set range [lmap value [arrival_range $pin clk $corner] {expr {$value + $insertion}}]
+        } else {
+            set output [[$inst findITerm Y] getNet]
+            set range [arrival_range [sinks_behind [$output getName]] clk $corner]
+        }
+        dict set latencies $name $range
+    }
+    return $latencies
+}
+
+# Delay cells in front of a group's input, at the input
+proc delay_before {input count name} {
+    global clock_delay_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_delay_cell]
+    set inst [$input getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lassign [$input getAvgXY] found x y
+    set cells {}
+    for {set k 0} {$k < $count} {incr k} {
+        set net [$input getNet]
+        set held_net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set index 0
+        while {[$block findInst ${name}_$index] ne "NULL"} {
+            incr index
+        }
+        set delay [odb::dbInst_create $block $master ${name}_$index]
+        $delay setLocation [expr {round($x)}] [expr {round($y)}]
+        $delay setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_net_$index]
+        $next setSigType CLOCK
+        $input disconnect
+        $input connect $next
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $next
+        $net setDoNotTouch $held_net
+        lappend cells $delay $next
+    }
+    $inst setDoNotTouch $held
+    foreach {delay net} $cells {
+        $delay setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+}
+
+# Every group gets delay cells until its registers' mean reaches the latest
+# group as it stood at the start. A first round adds cells at a little over
+# their nominal delay, and later rounds use the delay that each group's
+# cells were seen to add. Latencies are estimated from the placement, plus
+# an offset for each group where one is given (what routing added).
+proc shifted_latencies {groups corner offsets} {
+    set latencies [group_latencies $groups $corner]
+    dict for {name offset} $offsets {
+        dict set latencies $name [lmap value [dict get $latencies $name] {expr {$value + $offset}}]
+    }
+    return $latencies
+}
+
+# With a floor, only groups whose earliest register lies below it get cells,
+# enough to lift that register over the floor. The skew goal leaves room for
+# one cell over it.
+proc balance_clock_groups {corner {offsets {}} {floor ""} {rounds 4}} {
+    global clock_delay_step
+    set groups [clock_groups]
+    set cell_delay [dict create]
+    set added_cells [dict create]
+    estimate_parasitics -placement
+    set latencies [shifted_latencies $groups $corner $offsets]
+    set target [tcl::mathfunc::max {*}[lmap {name range} $latencies {lindex $range 0}]]
+    if {$floor ne ""} {
+        set target $floor
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set added 0
+        dict for {name range} $latencies {
+            lassign $range latency low high
+            puts [format "clock balance: round %d %-9s mean %7.1f, %7.1f to %7.1f ps at %s" $round $name \
+                $latency $low $high $corner]
+            if {[dict exists $added_cells $name]} {
+                lassign [dict get $added_cells $name] count before
+                dict set cell_delay $name [expr {max(0.5 * $clock_delay_step, ($latency - $before) / $count)}]
+            }
+            if {![dict exists $cell_delay $name]} {
+                dict set cell_delay $name [expr {($floor eq "" ? 1.25 : 1.0) * $clock_delay_step}]
+            }
+            if {$floor eq ""} {
+                set count [expr {int(floor(($target - $latency) / [dict get $cell_delay $name] \
+                    + ($round > 1 ? 0.5 : 0.0)))}]
+            } else {
+                set count [expr {int(ceil(($target - $low) / [dict get $cell_delay $name]))}]
+            }
+            dict unset added_cells $name
+            if {$count <= 0} continue
+            delay_before [dict get $groups $name] $count clock_balance_$name
+            dict set added_cells $name [list $count $latency]
+            incr added $count
+        }
+        puts [format "clock balance: round %d adds %d delay cells toward %.1f ps" $round $added $target]
+        if {!$added} break
+        estimate_parasitics -placement
+        set latencies [shifted_latencies $groups $corner $offsets]
+    }
+}

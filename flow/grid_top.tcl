@@ -8,6 +8,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $strap_m5
 strap core M6 $strap_m6
 strap core M7 $strap_m7
+strap core M7 $strap_m7_leg -number_of_straps \
+    [expr {int(($west_leg_width - [dict get $strap_m7_leg offset]) / [dict get $strap_m7_leg pitch]) + 1}]
 strap core M8 $strap_m8
 strap core M9 $strap_m9
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,7 +28,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # slivers closer than the layer's spacing (11 faults).
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name slices -macro -cells $block_masters -voltage_domains CORE -halo [list 0 $halo_y 0 0]
-strap slices M7 $strap_m7
+strap slices M7 $strap_m7_slices
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -44,6 +44,28 @@ report_clock_tree 11_groute_top_routed
 report_block_clocks 11_groute_top_routed
 
 # ----------------------------------------------------------------------------
+# Core clock groups balanced on the routes
+# ----------------------------------------------------------------------------
+
+# Routed, the clock wires in the spine strip came out longer than placed,
+# and the spine's groups up to 58 ps later at SS, the leg's less than 20.
+# What routing adds to each group is measured here, and delay cells bring
+# the groups together again ahead of repair. The cells are routed with the
+# rest below.
+set corner [lindex $timing_corners 0]
+set groups [clock_groups]
+set routed [group_latencies $groups $corner]
+estimate_parasitics -placement
+set placed [group_latencies $groups $corner]
+set offsets [dict create]
+dict for {name range} $routed {
+    dict set offsets $name [expr {[lindex $range 0] - [lindex [dict get $placed $name] 0]}]
+}
+balance_clock_groups $corner $offsets
+detailed_placement
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
 # Repair on the routes
 # ----------------------------------------------------------------------------
 

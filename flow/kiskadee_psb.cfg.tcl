@@ -74,9 +74,15 @@ set grid_style       top
 set rail_width       0.018
 set strap_m5         {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# M7 at 5.4 um: at 10.8 um the slices' supply points dropped 2.18% on VDD
-# and 2.15% on VSS, and the FIFO columns 2.20% on VSS (run R13)
-set strap_m7         {width 0.544 spacing 0.256 pitch 5.4 offset 2.0}
+# M7 by region. At 10.8 um over the whole top the slices' supply points
+# dropped 2.18% on VDD and 2.15% on VSS, and the FIFO columns 2.20% on VSS,
+# while the spine strip stayed near 1.2% (run R13). The slices and the west
+# leg take straps at 5.4 um, the leg's as a second set between those of the
+# core grid. The spine strip keeps 10.8 um, where the trunk and the buses
+# need the tracks.
+set strap_m7         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_m7_slices  {width 0.544 spacing 0.256 pitch 5.4 offset 2.0}
+set strap_m7_leg     {width 0.544 spacing 0.256 pitch 10.8 offset 7.4}
 set fifo_strap_m5    {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 
 # Bumps sit on a 50 um grid, VDD and VSS in a checkerboard. M8 and M9 carry
@@ -208,7 +214,14 @@ set liberty_releases   {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz S
 set clock_wire_layer     M5
 set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Skew goal of every clock at every corner, the slices' registers included.
+# A register at a port then lies at most 30 ps from the mean, 20 ps inside
+# sign-off's bar of 50 ps. Each ps that it lies after the mean adds a ps to
+# its inputs' hold need, which is about 28 ps at FF at 300 ps of latency.
 set clock_max_skew       30
+# Part of the skew goal that the routed balance keeps for the corners
+# other than SS and for the difference to sign-off's extraction
+set clock_skew_reserve   8
 set clock_slew_corner    TT
 set clock_slew_limit     60
 
@@ -220,6 +233,18 @@ set clock_buffer_distance 60
 # the trees at double spacing. Those nets led the overflowed gcells under the
 # slices, so only the roots keep the rule.
 set clock_ndr            root_only
+
+# Core trunk: its buffers and their longest hop (um), the tap cells that the
+# builder's trees hang on, the trunk's distance below the slices' south edge
+# (um), and the height of the west leg's bands that share one tap (um). The
+# trunk keeps clear of the band under the slices, where the bus stages meet
+# the slices' pins: at 2 um below them its routed wires came out twice as
+# long as placed.
+set clock_trunk_buffer   BUFx12f_ASAP7_75t_L
+set clock_trunk_distance 100
+set clock_tap_buffer     BUFx12_ASAP7_75t_L
+set clock_trunk_inset    15.0
+set clock_leg_band       70.0
 
 # Functional clock ports, whose root muxes move to them
 set clock_root_ports     {clk noc_clk}
@@ -306,5 +331,8 @@ set own_slvt_max               0.25
 set own_instances_target       130000
 # Hold repair after the top's tree adds 10,000 to 15,000 cells (run R07), up to 12% of the whole
 set own_instances_tolerance    0.15
-# Latency at any clock pin in ps, 10% over the 600 ps core tree that hold repair was sized for (run R07)
-set own_clock_latency_max      660
+# Latency at any clock pin in ps. The trunk reaches the slices' pins at
+# 282 ps at SS and their views add 212 ps of mean insertion (run R16), so
+# their registers stand at 494 ps, and every other register lies within the
+# skew goal of them.
+set own_clock_latency_max      530

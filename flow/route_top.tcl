@@ -40,6 +40,49 @@ foreach corner $timing_corners {
 
 detailed_route -output_drc $reports/12_route_top_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
+# ----------------------------------------------------------------------------
+# Core clock groups balanced on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The global routes foretold the groups' latencies to within about 20 ps
+# only, and the spine's groups came out early once extracted. What the
+# detailed routes add to each group is measured on the extracted wires, and
+# delay cells lift every group whose earliest register lies further than
+# the skew goal below the latest register. The cells go in as an ECO, with
+# every other cell held in place.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/12_route_top_balance.spef
+read_spef $level_dir/12_route_top_balance.spef
+set corner [lindex $timing_corners 0]
+set groups [clock_groups]
+set extracted [group_latencies $groups $corner]
+estimate_parasitics -placement
+set placed [group_latencies $groups $corner]
+set offsets [dict create]
+dict for {name range} $extracted {
+    dict set offsets $name [expr {[lindex $range 0] - [lindex [dict get $placed $name] 0]}]
+}
+set latest [tcl::mathfunc::max {*}[lmap {name range} $extracted {lindex $range 2}]]
+set floor [expr {$latest - ($clock_max_skew - $clock_skew_reserve)}]
+puts [format "clock balance: latest register %.1f ps at %s, floor %.1f ps" $latest $corner $floor]
+
+set block [ord::get_db_block]
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+balance_clock_groups $corner $offsets $floor
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/12_route_top_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
 check_antennas -report_file $reports/12_route_top_antennas.rpt
 global_connect
 check_supplies
