@@ -15,19 +15,20 @@ Design Review
 ==========
 
 The plan was reviewed twice, each time by working concrete cases through it
-step by step. Findings R1 to
-R14 come from the plan's review, S1 to S6 from a second review of the
-plan, S7 from sign-off of the routed top, and S7.1 to S7.8 from the review
-of the reset change that fixes S7. The table gives for each finding the failing case, its severity, the
-fix now in the specification or the reason for none, and the test or run that
-covers it. Sections named are those of the Kiskadee-PSB Specification unless
+step by step. Findings R1 to R14 come from the plan's review, S1 to S6 from
+a second review of the plan, S7 from sign-off of the routed top, and S7.1 to
+S7.8 from the review of the reset change that fixes S7. The table gives for
+each finding the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it. Sections named are those of the Kiskadee-PSB Specification unless
 the Kiskadee-PSB Interface is named.
 
 The testbench runs are ``test=workload``, ``test=hazards``, ``test=config``,
-``test=credits``, ``test=resets`` and ``test=bist``. ``make model`` runs the
-Murphi models ``model/psb_messages.m`` (messages) and ``model/psb_pipeline.m``
-(pipeline). None of these runs, and none of the layout and power runs named
-below, has been made yet. A finding is closed when its covering run passes.
+``test=credits``, ``test=resets`` and ``test=bist``, and sign-off's bench
+check runs all twelve on the RTL and its gatesim check on both levels' final
+netlists. ``make model`` runs the Murphi models ``model/psb_messages.m``
+(messages) and ``model/psb_pipeline.m`` (pipeline). The last column gives
+each finding's covering run, its result and the run record that holds it.
+A finding is closed when its covering run passes.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        handshake completes, and a NoC reset resets the whole block (section
        3.3).
      - ``test=resets``: core reset in mid drain tile and in mid fill packet,
-       at each cycle of a pointer crossing
+       at each cycle of a pointer crossing. Passes in the whole sign-off of
+       run R20.
    * - R2
      - After a header and 60 of 128 flits, a core reset of 20 cycles makes
        the parser take flit 61 as a header, reading FP32 bits as kind and
@@ -61,7 +63,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        Interface, section 5).
      - ``test=resets``: core reset in mid fill and mid drain packet, then a
        configuration write and a fill in the first cycles after release.
-       ``make model`` (messages).
+       ``make model`` (messages). Passes in run R20. ``make model`` passes,
+       and its ``no_early_discard`` variant fails as it must (run R16).
    * - R3
      - With 128-row tiles, ``filled`` = ``head`` + 50 and write-backs
        starving the fill, a shrink moves ``head`` on, ``filled`` - ``head``
@@ -73,7 +76,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        tile allocated waits for a fill (section 5).
      - ``test=hazards``: ragged tile with the fill link paused, shrink right
        after a fill header, shrink of an empty buffer, two shrinks back to
-       back. ``make model`` (messages).
+       back. ``make model`` (messages). Passes in run R20. ``make model``
+       passes, and ``shrink_unfilled`` fails as it must (run R16).
    * - R4
      - With k = 7 and a tile accumulating, a configuration write to k = 6
        maps slot 64 to bank 1 row 0, which holds slot 128. An update adds
@@ -82,7 +86,9 @@ below, has been made yet. A finding is closed when its covering run passes.
      - A write that changes ``TILE_SHIFT`` is held until the buffer is empty
        and idle, then all pointers return to 0 (section 10).
      - ``test=config``: change of ``tile_rows`` while one tile accumulates
-       and another drains. ``make model`` (messages).
+       and another drains. ``make model`` (messages). Passes in run R20.
+       ``make model`` passes, and ``config_not_empty`` fails as it must (run
+       R16).
    * - R5
      - A BIST started in mid-traffic meets a fill flit, sent against an
        earlier credit, at the fill FIFO's write port, and a slice's march
@@ -92,7 +98,7 @@ below, has been made yet. A finding is closed when its covering run passes.
        core domain's release, no credit is granted and the links stay idle
        while BIST runs, and a later rise is ignored (section 11).
      - ``test=bist``: every macro, an injected macro fault, and
-       ``mbist_start`` raised in mid-traffic
+       ``mbist_start`` raised in mid-traffic. Passes in run R20.
    * - R6
      - At four lanes the second column of each macro word is added in cycles
        7 to 10 and reaches the macro at the end of cycle 11, past the
@@ -101,7 +107,7 @@ below, has been made yet. A finding is closed when its covering run passes.
      - At four lanes the spine has one command register fewer, so both
        columns are written at E10 (section 6.4).
      - ``test=hazards`` built with four lanes: an update followed at once by
-       a shrink and by an update to its slot
+       a shrink and by an update to its slot. Passes at four lanes (run R15).
    * - R7
      - With a write-back register in front of the macro, the write lands at
        the end of cycle 11. An update 7 cycles behind reads the old row at
@@ -111,14 +117,18 @@ below, has been made yet. A finding is closed when its covering run passes.
        covers distance 6, and the handling at each distance is fixed
        (sections 6.2 and 6.3).
      - ``test=hazards``: same-slot updates at every distance from 1 to 10
-       cycles. ``make model`` (pipeline).
+       cycles. ``make model`` (pipeline). Passes in run R20. ``make model``
+       passes, and ``no_stage9_forward`` and ``no_copy_forward`` fail as they
+       must (run R16).
    * - R8
      - A 40 um spine strip gives about 1,014 usable M4 and M6 tracks to about
        1,100 east-west wires, before straps and the strip's registers.
      - serious
      - The strip is 60 um tall, with the strap positions counted in its
        track budget (section 17.2).
-     - Global-route congestion map of the top's first placement run
+     - Global-route congestion map of the top's first placement run. Run R08
+       overflowed at 91 edges; with the 60 um strip the top routed with no
+       router violation (runs R13 and R20).
    * - R9
      - The kit's views count each macro at about 5.4 mW, against 2.5 mW and
        1.2 mW for the IR analysis. Sign-off can add macro power but not
@@ -129,7 +139,9 @@ below, has been made yet. A finding is closed when its covering run passes.
        unchanged and its energy scaled to the specification's figure.
        Figures on these views are estimates (section 13.1).
      - The power check's per-instance report, showing 2.5 mW and 1.2 mW per
-       macro under the virus load
+       macro under the virus load. The report gives 2.53 mW for each
+       ``fakeregfile_128x64`` and 1.24 mW for each ``fakeregfile_64x64`` under
+       the virus (run R14).
    * - R10
      - A split of 0.8% to the slice and 1.6% to the top gives the slice
        more than it needs and the top less. A checkerboard bump grid at about
@@ -139,7 +151,9 @@ below, has been made yet. A finding is closed when its covering run passes.
        feed across their pads, M8 and M9 carry separate straps under each
        bump column, and M7 over the slices runs at 20 um or less (section
        15).
-     - First IR maps of both levels, before repair
+     - First IR maps of both levels, before repair. The first maps failed, the
+       slice at 0.93% (run R11) and the top at 2.18% VDD and 2.15% VSS (run
+       R13). Both pass after repair (runs R11, R14 and R20).
    * - R11
      - The sign-off cell ceilings are twice the estimates, so the size check
        passes a design three times its planned size.
@@ -149,7 +163,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        count against 28,000 and 18,000, by the choice of ``LANES`` and by a
        die-area goal added at RTL freeze (section 2).
      - Cell-count record in runs/ at the first synthesis, and the instance
-       count
+       count. 14,392 slice cells at the first synthesis (run R01). The
+       instance count of the whole design is in the README and run R20.
    * - R12
      - A handshake can complete in the cycle in which a reset is asserted,
        because ``upd_ready``, ``fill_credit`` and ``drain_valid`` come from
@@ -158,14 +173,16 @@ below, has been made yet. A finding is closed when its covering run passes.
      - The three outputs are gated at the pin by the asynchronously asserted
        reset of their own domain (section 3.3).
      - ``test=resets``: reset asserted with ``upd_valid`` high and with a
-       credit or a drain flit in flight
+       credit or a drain flit in flight. Passes in run R20, with checks 1 ps
+       after each fall.
    * - R13
      - A throughput goal of 990 passes a design that stalls once in 100
        cycles.
      - minor
      - The goal is 1,000 rows per 1,000 cycles over a window opened after
        warm-up.
-     - ``test=workload``, ``FIGURE rows_per_kcycle``
+     - ``test=workload``, ``FIGURE rows_per_kcycle``. 1,000 rows per 1,000
+       cycles (runs R14 and R20).
    * - R14
      - Choosing ``LANES`` by the count nearer 28,000 can pick four lanes when
        eight fit, halving the row rate.
@@ -173,7 +190,8 @@ below, has been made yet. A finding is closed when its covering run passes.
      - No change. Four to eight lanes are accepted once trial synthesis
        gives the area, and the throughput goal is scaled by the lane count
        (section 2.3).
-     - Cell-count record in runs/ at both lane counts
+     - Cell-count record in runs/ at both lane counts. 14,392 cells at eight
+       lanes and 10,370 at four (run R01).
    * - S1
      - A core reset alone starts while the router holds 64 credits and has 3
        flits left of a packet. Those 3 are discarded, but the router spends
@@ -187,7 +205,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        all its credits (Kiskadee-PSB Interface, section 5.2).
      - ``test=resets``: core reset with the fill link busy and with it idle,
        the router spending every credit during the reset.
-       ``make model`` (messages).
+       ``make model`` (messages). Passes in run R20. ``make model`` passes
+       (run R16).
    * - S2
      - A core reset alone falls during a ``fill_credit`` pulse. The pin gate
        removes the pulse, but the NoC side has counted it, so the router
@@ -202,7 +221,7 @@ below, has been made yet. A finding is closed when its covering run passes.
        pointers are released by the handshake (section 3.3).
      - ``test=resets``: resets asserted between clock edges and in each
        cycle of a credit pulse and a drain flit. ``test=credits``: credit
-       count after repeated core resets.
+       count after repeated core resets. Passes in run R20.
    * - S3
      - After the last tile has drained, a configuration write that changes
        ``tile_rows`` is followed on the fill link by the next tile's fill,
@@ -214,7 +233,9 @@ below, has been made yet. A finding is closed when its covering run passes.
        drain job. Transfers waiting at or before the issue stage do not
        count and take their slots from the new ``head`` of 0 (section 10).
      - ``test=config``: the next tile's first update sent before the
-       configuration write. ``make model`` (messages).
+       configuration write. ``make model`` (messages). Passes in run R20.
+       ``make model`` passes, and ``idle_counts_waiting`` fails as it must
+       (run R16).
    * - S4
      - A shrink takes a transfer of its own on the update link. With
        128-row tiles and drain at full rate about 3 shrinks fall in 1,000
@@ -225,7 +246,8 @@ below, has been made yet. A finding is closed when its covering run passes.
        releases a tile with the transfer of its last row. The separate
        shrink is kept (section 5).
      - ``test=workload``: tiles released by update then shrink, with
-       shrinks inside the measured window, ``FIGURE rows_per_kcycle``
+       shrinks inside the measured window, ``FIGURE rows_per_kcycle``. 1,000
+       rows per 1,000 cycles with shrinks inside the window (run R20).
    * - S5
      - The router's end leaves NoC reset at edge 10 and sends drain credits
        at once, while the block's counter leaves reset at edge 12. The first
@@ -238,7 +260,7 @@ below, has been made yet. A finding is closed when its covering run passes.
        cycles after its release, so the two ends may release up to 12
        cycles apart (Kiskadee-PSB Interface, section 4.4).
      - ``test=credits``: the two ends released up to 12 cycles apart in
-       either order. ``test=resets``.
+       either order. ``test=resets``. Passes in run R20.
    * - S6
      - The 2.4% limit at virus power is fully shared as 0.4% and 2.0%, but
        the drop along a slice's M6 straps between M7 vias is counted in
@@ -248,9 +270,9 @@ below, has been made yet. A finding is closed when its covering run passes.
      - The slice is also analysed fed only where the top's M7 straps cross
        its M6 pins, which counts the drop along M6 between the vias, and
        that figure is added to the top's. Both level limits are kept.
-     - ``make ir-combined-grid``: the slice fed at the M7 vias drops 0.227%
-       VDD and 0.261% VSS; the sum with the top's drop is open while the
-       top's VSS misses its own limit (run R13).
+     - ``make ir-combined-grid``: with the top's first grid the sum was
+       2.407% VDD and 2.409% VSS, over the limit (run R13). After the
+       repair it passes (runs R14, R19 and R20, figures in the README).
    * - S7
      - Each reset is asserted by the raw pin ANDed into its synchronizer's
        output, so the pin reaches the data inputs of about 330 registers of
@@ -265,10 +287,9 @@ below, has been made yet. A finding is closed when its covering run passes.
        the pins reach only synchronizer chains (section 3.3, S7.1 to S7.8).
        The drain write pointer case does not arise in the RTL, whose core
        pointers return to zero only on the release handshake (S7.4).
-     - Sign-off's crossings check on the placed top with the change: the
-       reset scheme passes with 7 crossings and nothing else fails once the
-       nets left by the scan stitch are renamed as the clock tree stage
-       does. The routed top has not been rebuilt with the change.
+     - Sign-off's crossings check on the routed top: 267 of 334 reset
+       crossings failed before the change (run R14). With it every item
+       passes (runs R18 and R20).
    * - S7.1
      - A change that asserts each reset through the set arc of a
        synchronizer flop still sends the pin's asynchronous fall to about
@@ -287,8 +308,9 @@ below, has been made yet. A finding is closed when its covering run passes.
      - ``make cdc-unit``: ``reset_ctrl`` and ``meta_reset_ctrl`` require
        every register reset change on an edge of its own clock and a gate
        change between edges only at its pin's fall, and fail on the RTL
-       before the change. ``make bench``: ``test=bist`` fails until the
-       testbench's bound for ``mbist_done`` follows the Interface.
+       before the change. ``make bench`` and ``make bench-sim`` pass 12 of 12
+       with the testbench's bound for ``mbist_done`` at the fourth edge
+       (commit e0128e1), and sign-off's bench in run R20.
    * - S7.2
      - The scan bypass mux (``scan_mode`` ? pin : stage 2) keeps a raw-pin
        path to every reset user that only the case value ``scan_mode`` = 0
@@ -310,8 +332,9 @@ below, has been made yet. A finding is closed when its covering run passes.
      - Sections 3.3 and 12 list the four flops as unscanned, with the
        reason, and how their faults are observed in capture at the pin
        gates with a reset pin low.
-     - None. No test pattern generation is run in this project, and the
-       top's shift simulation has not been run with the change.
+     - No test pattern generation is run in this project, so the faults
+       are not graded. The top's shift simulation flushes all sixteen chains
+       without the four flops (22,992 flip-flops, runs R18 and R20).
    * - S7.4
      - With ``rst_n`` alone falling just before a ``clk`` edge, a core read
        pointer of Gray 5 reset to 0 at that edge can reach the NoC side a
