@@ -56,6 +56,19 @@ lib   = "build/views/fakeregfile_128x64.lib"
 model = ["tb/models/psb_sim_pkg.sv", "tb/models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Slice testbench
+# ----------------------------------------------------------------------------
+
+# The slice alone, where its own BIST can be stopped and restarted and its
+# result held through traffic, which the top never does
+[[extra_bench]]
+top       = "psb_slice_tb"
+files     = ["tb/models/psb_sim_pkg.sv", "tb/models/icg_asap7.v", "tb/models/fakeregfile_128x64.v",
+             "tb/slice/psb_fp32_reference_pkg.sv", "tb/slice/psb_slice_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

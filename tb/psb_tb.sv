@@ -2368,6 +2368,61 @@ module psb_tb;
     $display("BIST done after %0d cycles, mbist_fail %0b", clk_cycles - started, mbist_fail);
   endtask
 
+  // The macro models count their own reads and writes. A slice BIST run
+  // makes the 640 reads and 640 writes of March C- on every slice macro,
+  // and an idle block makes none.
+  localparam int SLICE_MACROS = 32;
+  localparam int MARCH_READS  = 640;
+  localparam int MARCH_WRITES = 640;
+
+  task automatic clear_macro_counts();
+    psb_sim_pkg::macro_reads.delete();
+    psb_sim_pkg::macro_writes.delete();
+  endtask
+
+  function automatic int unsigned macro_read_count(input string path);
+    return psb_sim_pkg::macro_reads.exists(path) ? psb_sim_pkg::macro_reads[path] : 0;
+  endfunction
+
+  function automatic int unsigned macro_write_count(input string path);
+    return psb_sim_pkg::macro_writes.exists(path) ? psb_sim_pkg::macro_writes[path] : 0;
+  endfunction
+
+  task automatic check_march_counts();
+    bit paths [string];
+    foreach (psb_sim_pkg::macro_reads[path])
+      paths[path] = 1'b1;
+    foreach (psb_sim_pkg::macro_writes[path])
+      paths[path] = 1'b1;
+    if (paths.num() != SLICE_MACROS)
+      fail($sformatf("BIST reached %0d slice macros, expected %0d", paths.num(), SLICE_MACROS));
+    foreach (paths[path])
+      if (macro_read_count(path) != MARCH_READS || macro_write_count(path) != MARCH_WRITES)
+        fail($sformatf("%s made %0d reads and %0d writes in BIST, expected %0d and %0d", path,
+                       macro_read_count(path), macro_write_count(path), MARCH_READS, MARCH_WRITES));
+  endtask
+
+  function automatic longint macro_operations();
+    longint total;
+    total = 0;
+    foreach (psb_sim_pkg::macro_reads[path])
+      total += longint'(psb_sim_pkg::macro_reads[path]);
+    foreach (psb_sim_pkg::macro_writes[path])
+      total += longint'(psb_sim_pkg::macro_writes[path]);
+    return total;
+  endfunction
+
+  // The last write-back lands 10 cycles after its transfer, so 32 cycles
+  // after the block goes quiet the counts must stand still.
+  task automatic check_macros_idle();
+    longint settled;
+    wait_clk(32);
+    settled = macro_operations();
+    wait_clk(64);
+    if (macro_operations() != settled)
+      fail($sformatf("%0d slice macro operations in 64 cycles of an idle block", macro_operations() - settled));
+  endtask
+
   // Fault of the next BIST run, on a random bit
   task automatic set_fault(input string path, input psb_sim_pkg::fault_kind_t kind, input int row,
                            input bit value, input int victim_row);
@@ -2400,8 +2455,10 @@ module psb_tb;
       mbist_start = 1'b1;
       apply_reset(random_range(RESET_BOTH, RESET_NOC_FIRST), random_gap(), 1'b0, 1'b0, 1'b0, MBIST_HELD);
     end
+    clear_macro_counts();
     bist_running = 1'b1;
     wait_bist_done();
+    check_march_counts();
     if (mbist_fail !== expect_fail)
       fail($sformatf("mbist_fail %0b, expected %0b", mbist_fail, expect_fail));
     psb_sim_pkg::fault_instance = "";
@@ -2416,6 +2473,7 @@ module psb_tb;
     if (!core_only)
       first_access(STYLE_MODERATE);
     wait_quiet(3000);
+    check_macros_idle();
   endtask
 
   function automatic string slice_macro(input int slice, input int bank, input int macro);
@@ -2449,13 +2507,16 @@ module psb_tb;
     bist_running  = 1'b1;
     wait_until(clear_of_edges(RESET_LENGTH_NS));
     release_resets(1'b1, 1'b1, 0, 0.0);
+    clear_macro_counts();
     outputs_checked = 1'b1;
     wait_bist_done();
+    check_march_counts();
     if (mbist_fail !== 1'b0)
       fail("mbist_fail without a fault");
     mbist_start = 1'b0;
     first_access(STYLE_MODERATE);
     wait_quiet(3000);
+    check_macros_idle();
 
     set_fault(slice_path, psb_sim_pkg::FAULT_READ, random_range(0, 127), 1'b0, 0);
     run_bist(1'b0);
@@ -2504,6 +2565,7 @@ module psb_tb;
     mbist_start = 1'b0;
     first_access(STYLE_MODERATE);
     wait_quiet(3000);
+    check_macros_idle();
   endtask
 
   // --------------------------------------------------------------------------

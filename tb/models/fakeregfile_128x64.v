@@ -80,6 +80,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin : read_port
     reg [63:0] word;
     if (ren_in) begin
+      psb_sim_pkg::macro_reads[instance_path]++;
       word = memory[raddr_in];
       if (psb_sim_pkg::fault_instance != "" && psb_sim_pkg::fault_kind == psb_sim_pkg::FAULT_READ
           && int'(raddr_in) == psb_sim_pkg::fault_row
@@ -94,6 +95,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin : write_port
     reg [63:0] word;
     if (wen_in) begin
+      psb_sim_pkg::macro_writes[instance_path]++;
       word = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       memory[waddr_in] <= word;
       if (psb_sim_pkg::fault_instance != "" && psb_sim_pkg::fault_kind == psb_sim_pkg::FAULT_COUPLING

@@ -20,4 +20,8 @@ package psb_sim_pkg;
   bit          fault_value      = 1'b0;
   int          fault_victim_row = 0;
 
+  // Reads and writes of every 128x64 macro model, by instance path
+  int unsigned macro_reads  [string];
+  int unsigned macro_writes [string];
+
 endpackage

@@ -13,7 +13,13 @@ module psb_slice_tb #(
   localparam longint HOLD_WINDOW = (LANES == 8) ? 4 : 5;
   localparam longint ROW_SPACING = (LANES == 8) ? 1 : 2;
   localparam int RANDOM_CYCLES = 6000;
-  localparam int BIST_CYCLES   = 1400;
+  localparam int IDLE_CYCLES   = 40;
+
+  // March C- makes 10 operations on each of the 128 rows, one per cycle on
+  // all eight macros together, and mbist_done rises one edge after the last.
+  localparam int MARCH_READS  = 640;
+  localparam int MARCH_WRITES = 640;
+  localparam int BIST_EDGES   = 1281;
 
   logic         clk;
   logic         rst_n;
@@ -36,9 +42,8 @@ module psb_slice_tb #(
   logic [6:0]   fill_row;
   logic [255:0] fill_data;
 
-  psb_slice #(
-    .LANES (LANES)
-  ) dut (
+  // The slice keeps its own LANES default, which must equal this one
+  psb_slice dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -83,6 +88,8 @@ module psb_slice_tb #(
   int unsigned  distance_count [16];
   int unsigned  shared_read_cycles;
   int unsigned  shared_write_cycles;
+  int unsigned  expected_reads  [2];
+  int unsigned  expected_writes [2];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -232,6 +239,8 @@ module psb_slice_tb #(
     last_row_issue                = edge_index;
     update_cycle[ring_index(edge_index)] = edge_index;
     update_bank[ring_index(edge_index)]  = slot[7];
+    expected_reads[slot[7]]++;
+    expected_writes[slot[7]]++;
   endtask
 
   task automatic issue_fill(input int slot);
@@ -241,6 +250,7 @@ module psb_slice_tb #(
     fill_data       = fill_row_value();
     contents[slot]  = fill_data;
     last_fill[slot] = cycle + 1;
+    expected_writes[slot[7]]++;
     if (write_back_at(cycle + 1)) begin
       shared_write_cycles++;
     end
@@ -255,6 +265,7 @@ module psb_slice_tb #(
     entry.slot       = slot;
     entry.expected   = contents[slot];
     drain_queue.push_back(entry);
+    expected_reads[slot[7]]++;
     if (upd_valid) begin
       shared_read_cycles++;
     end
@@ -283,14 +294,132 @@ module psb_slice_tb #(
   end
 
   // ===========================================================================
+  // Macro port use
+  // ===========================================================================
+
+  // The macro models count their own reads and writes by instance path. A
+  // command uses the port of all four macros of its bank.
+  function automatic int bank_of(input string path);
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "bank0_") begin
+        return 0;
+      end
+      if (path.substr(i, i + 5) == "bank1_") begin
+        return 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint macro_operations();
+    longint total;
+    total = 0;
+    foreach (psb_sim_pkg::macro_reads[path]) begin
+      total += longint'(psb_sim_pkg::macro_reads[path]);
+    end
+    foreach (psb_sim_pkg::macro_writes[path]) begin
+      total += longint'(psb_sim_pkg::macro_writes[path]);
+    end
+    return total;
+  endfunction
+
+  task automatic clear_operations();
+    psb_sim_pkg::macro_reads.delete();
+    psb_sim_pkg::macro_writes.delete();
+    expected_reads  = '{0, 0};
+    expected_writes = '{0, 0};
+  endtask
+
+  task automatic check_operations(input string what);
+    bit          paths [string];
+    int          macros [2];
+    int          bank;
+    int unsigned reads;
+    int unsigned writes;
+    foreach (psb_sim_pkg::macro_reads[path]) begin
+      paths[path] = 1'b1;
+    end
+    foreach (psb_sim_pkg::macro_writes[path]) begin
+      paths[path] = 1'b1;
+    end
+    macros = '{0, 0};
+    foreach (paths[path]) begin
+      bank   = bank_of(path);
+      reads  = psb_sim_pkg::macro_reads.exists(path) ? psb_sim_pkg::macro_reads[path] : 0;
+      writes = psb_sim_pkg::macro_writes.exists(path) ? psb_sim_pkg::macro_writes[path] : 0;
+      check(bank >= 0, $sformatf("%s: no bank in macro name %s", what, path));
+      if (bank >= 0) begin
+        macros[bank]++;
+        check(reads == expected_reads[bank] && writes == expected_writes[bank],
+              $sformatf("%s: %s made %0d reads and %0d writes, expected %0d and %0d", what, path, reads, writes,
+                        expected_reads[bank], expected_writes[bank]));
+      end
+    end
+    for (bank = 0; bank < 2; bank++) begin
+      check(macros[bank] == ((expected_reads[bank] + expected_writes[bank] != 0) ? 4 : 0),
+            $sformatf("%s: %0d macros of bank %0d used", what, macros[bank], bank));
+    end
+  endtask
+
+  task automatic check_idle(input string what);
+    longint settled;
+    settled = macro_operations();
+    repeat (IDLE_CYCLES) begin
+      @(negedge clk);
+      idle_inputs();
+    end
+    check(macro_operations() == settled,
+          $sformatf("%s: %0d macro operations in %0d cycles without a command", what, macro_operations() - settled,
+                    IDLE_CYCLES));
+  endtask
+
+  // ===========================================================================
+  // BIST result
+  // ===========================================================================
+
+  // Once mbist_done is high, both outputs hold until reset
+  bit   result_held;
+  logic result_fail;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      result_held = 1'b0;
+    end else if (result_held) begin
+      check(mbist_done === 1'b1 && mbist_fail === result_fail,
+            $sformatf("BIST result moved from done 1, fail %0b to done %b, fail %b before a reset", result_fail,
+                      mbist_done, mbist_fail));
+    end else if (mbist_done === 1'b1) begin
+      result_held = 1'b1;
+      result_fail = mbist_fail;
+    end else begin
+      check(mbist_fail === 1'b0, "mbist_fail high without mbist_done");
+    end
+  end
+
+  // ===========================================================================
   // Phases
   // ===========================================================================
 
+  // Commands offered during the reset must be ignored. Only the first edge
+  // of the reset may still complete a command loaded before it.
   task automatic reset_slice(input bit start_bist);
+    longint settled;
     rst_n       = 1'b0;
     mbist_start = start_bist;
     idle_inputs();
-    repeat (4) @(negedge clk);
+    @(negedge clk);
+    settled = macro_operations();
+    repeat (3) begin
+      idle_inputs();
+      upd_valid  = 1'($urandom);
+      drain_read = 1'($urandom);
+      fill_valid = 1'($urandom);
+      @(negedge clk);
+    end
+    idle_inputs();
+    check(macro_operations() == settled,
+          $sformatf("%0d macro operations in reset", macro_operations() - settled));
+    check(mbist_done === 1'b0 && mbist_fail === 1'b0, "BIST outputs high in reset");
     rst_n = 1'b1;
   endtask
 
@@ -350,17 +479,68 @@ module psb_slice_tb #(
     end
   endtask
 
-  task automatic run_bist(input bit expect_fail);
-    int waited;
-    reset_slice(1'b1);
-    waited = 0;
-    while (!mbist_done && waited < BIST_CYCLES) begin
+  // The start edge is the first edge after the call. mbist_done must rise
+  // exactly BIST_EDGES edges after it, once every macro has made the reads
+  // and writes of one complete March C-, and the test port must then be
+  // released.
+  task automatic expect_bist_run(input bit expect_fail, input string what);
+    int edges;
+    edges = 0;
+    while (mbist_done !== 1'b1 && edges <= 2 * BIST_EDGES) begin
       @(negedge clk);
-      waited++;
+      edges++;
     end
-    check(mbist_done, "BIST did not finish");
-    check(mbist_fail == expect_fail, $sformatf("BIST reported fail = %0d", mbist_fail));
-    $display("slice: BIST finished after %0d cycles, fail = %0d", waited, mbist_fail);
+    check(mbist_done === 1'b1 && edges - 1 == BIST_EDGES,
+          $sformatf("%s: mbist_done %b %0d edges after the start edge, expected high at %0d", what, mbist_done,
+                    edges - 1, BIST_EDGES));
+    check(mbist_fail === expect_fail, $sformatf("%s: mbist_fail %b, expected %0b", what, mbist_fail, expect_fail));
+    expected_reads  = '{MARCH_READS, MARCH_READS};
+    expected_writes = '{MARCH_WRITES, MARCH_WRITES};
+    check_operations(what);
+    check_idle(what);
+    $display("slice: %s, mbist_done %0d edges after the start edge, mbist_fail %b", what, edges - 1, mbist_fail);
+  endtask
+
+  task automatic run_bist(input bit expect_fail, input string what);
+    reset_slice(1'b1);
+    clear_operations();
+    expect_bist_run(expect_fail, what);
+  endtask
+
+  task automatic restart_bist(input bit expect_fail, input string what);
+    clear_operations();
+    mbist_start = 1'b1;
+    expect_bist_run(expect_fail, what);
+  endtask
+
+  // mbist_start falls so that edge stop_edge after the start edge samples it
+  // low. The run must stop there for good: no result and no macro operation.
+  task automatic stop_bist(input int stop_edge, input string what);
+    longint settled;
+    repeat (stop_edge) @(negedge clk);
+    mbist_start = 1'b0;
+    @(negedge clk);
+    settled = macro_operations();
+    repeat (BIST_EDGES + 100) begin
+      @(negedge clk);
+      idle_inputs();
+      check(mbist_done === 1'b0, $sformatf("%s: mbist_done high after mbist_start fell", what));
+    end
+    check(macro_operations() == settled,
+          $sformatf("%s: %0d macro operations after mbist_start fell", what, macro_operations() - settled));
+  endtask
+
+  // Read fault of the next run, on one bit of one macro
+  task automatic set_fault(input int bank, input int macro, input int row, input int bit_index, input bit value);
+    psb_sim_pkg::fault_instance = $sformatf("u_bank%0d_macro%0d", bank, macro);
+    psb_sim_pkg::fault_kind     = psb_sim_pkg::FAULT_READ;
+    psb_sim_pkg::fault_row      = row;
+    psb_sim_pkg::fault_bit      = bit_index;
+    psb_sim_pkg::fault_value    = value;
+  endtask
+
+  task automatic clear_fault();
+    psb_sim_pkg::fault_instance = "";
   endtask
 
   // ===========================================================================
@@ -368,6 +548,11 @@ module psb_slice_tb #(
   // ===========================================================================
 
   initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
     cycle               = 0;
     passed              = 0;
     failed              = 0;
@@ -388,9 +573,12 @@ module psb_slice_tb #(
 
     // Functional traffic
     reset_slice(1'b0);
+    clear_operations();
     fill_all();
     random_traffic(RANDOM_CYCLES);
     drain_all();
+    check_operations("functional traffic");
+    check_idle("functional traffic");
     check(!mbist_done && !mbist_fail, "BIST outputs moved in functional mode");
 
     $write("slice: LANES %0d, updates at same-slot distance 1 to 15:", LANES);
@@ -404,28 +592,45 @@ module psb_slice_tb #(
     end
     check(shared_read_cycles > 0 && shared_write_cycles > 0, "shared port cycles not reached");
 
-    // BIST, clean and with a stuck-at-0 read bit in one macro
-    run_bist(1'b0);
-    psb_sim_pkg::fault_instance = "u_bank1_macro2";
-    psb_sim_pkg::fault_row      = 77;
-    psb_sim_pkg::fault_bit      = 40;
-    run_bist(1'b1);
-    psb_sim_pkg::fault_instance = "";
-
-    // BIST stopped by mbist_start falling, then restarted
-    reset_slice(1'b1);
-    repeat (200) @(negedge clk);
+    // Clean BIST, then the zeros it leaves and traffic under the held result
+    run_bist(1'b0, "BIST");
+    for (int slot = 0; slot < 256; slot++) begin
+      contents[slot] = '0;
+    end
+    clear_operations();
+    drain_all();
+    fill_all();
+    random_traffic(500);
     mbist_start = 1'b0;
-    repeat (BIST_CYCLES) @(negedge clk);
-    check(!mbist_done, "BIST finished after mbist_start fell");
-    mbist_start = 1'b1;
-    repeat (BIST_CYCLES) @(negedge clk);
-    check(mbist_done && !mbist_fail, "restarted BIST did not pass");
+    random_traffic(500);
+    drain_all();
+    check_operations("traffic after BIST");
+    check_idle("traffic after BIST");
 
-    // Functional ports after BIST
+    // Stuck-at-0 read bit in one macro
+    set_fault(1, 2, 77, 40, 1'b0);
+    run_bist(1'b1, "BIST with a read fault");
+    clear_fault();
+
+    // Stopped in M1 at row 85 after a mismatch on a lower row, so
+    // that a restart which kept the row or the result would fail
+    set_fault($urandom_range(0, 1), $urandom_range(0, 3), $urandom_range(1, 40), $urandom_range(0, 63), 1'b1);
+    reset_slice(1'b1);
+    stop_bist(300, "BIST stopped in M1");
+    clear_fault();
+    restart_bist(1'b0, "BIST restarted after a stop");
+
+    // Stopped at the edge that would raise mbist_done
+    reset_slice(1'b1);
+    stop_bist(BIST_EDGES, "BIST stopped at its last edge");
+    restart_bist(1'b0, "BIST restarted after a late stop");
+
+    // Functional ports after BIST, with mbist_start still high
+    clear_operations();
     fill_all();
     random_traffic(500);
     drain_all();
+    check_operations("traffic after the restarted BIST");
 
     $display("slice: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -43,6 +43,17 @@ SLICE_BENCH_FILES := \
 
 SLICE_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps --quiet -j $(SLICE_JOBS)
 
+# The testbench instantiates the slice without parameters, as the sign-off's
+# mutant builds require, so the four-lane runs compile a copy of the slice
+# whose LANES default is 4. Exactly one line of the copy may change.
+SLICE_LANES4_COPY  := $(SLICE_BUILD)/lanes4-rtl/psb_slice.sv
+SLICE_LANES4_FILES := $(patsubst rtl/slice/psb_slice.sv,$(SLICE_LANES4_COPY),$(SLICE_BENCH_FILES))
+
+$(SLICE_LANES4_COPY): rtl/slice/psb_slice.sv
+	@mkdir -p $(@D)
+	@sed 's/^\( *parameter int LANES *= *\)8\>/\14/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 1 ]; then echo "$<: no single LANES default of 8"; rm -f $@; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Build and run one bench: name, top, files, extra flags
 # ----------------------------------------------------------------------------
@@ -71,8 +82,8 @@ slice-unit-adder:
 slice-unit-lanes8:
 	$(call slice_bench,lanes8,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
 
-slice-unit-lanes4:
-	$(call slice_bench,lanes4,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=4)
+slice-unit-lanes4: $(SLICE_LANES4_COPY)
+	$(call slice_bench,lanes4,psb_slice_tb,$(SLICE_LANES4_FILES),-GLANES=4)
 
 # ----------------------------------------------------------------------------
 # Injected faults
@@ -96,9 +107,14 @@ endef
 
 .PHONY: slice-unit-faults
 
-slice-unit-faults:
+slice-unit-faults: $(SLICE_LANES4_COPY)
 	$(call slice_fault,rounding,rtl/slice/psb_fp32_add.sv,s/normalize_significand\[3\] | //,psb_fp32_add_tb,$(SLICE_ADDER_FILES),)
 	$(call slice_fault,forward-result,rtl/slice/psb_slice_datapath.sv,s/result_hit   = result_valid/result_hit   = 1'b0/,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
-	$(call slice_fault,forward-copy,rtl/slice/psb_slice_datapath.sv,s/copy_hit     = copy_valid/copy_hit     = 1'b0/,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=4)
+	$(call slice_fault,forward-copy,rtl/slice/psb_slice_datapath.sv,s/copy_hit     = copy_valid/copy_hit     = 1'b0/,psb_slice_tb,$(SLICE_LANES4_FILES),-GLANES=4)
 	$(call slice_fault,model-hold,tb/models/fakeregfile_64x64.v,s/    if (ren_in) begin/    if (1'b1) begin/,psb_models_tb,$(SLICE_MODEL_FILES),)
 	$(call slice_fault,bist-compare,rtl/slice/psb_slice_bist.sv,s/fail <= 1'b1/fail <= 1'b0/,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
+	$(call slice_fault,bist-result-hold,rtl/slice/psb_slice_bist.sv,s/check_pending <= (state == RUN) \& /check_pending <= /,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
+	$(call slice_fault,bist-restart-clear,rtl/slice/psb_slice_bist.sv,s/if (state == IDLE) begin/if (1'b0) begin/,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
+	$(call slice_fault,bist-restart-row,rtl/slice/psb_slice_bist.sv,s/^            row         <= 7'd0;$$/            row         <= row;/,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
+	$(call slice_fault,bist-port-release,rtl/slice/psb_slice_bist.sv,s/test_read_enable  = (state == RUN) \& /test_read_enable  = /,psb_slice_tb,$(SLICE_BENCH_FILES),-GLANES=8)
+	$(call slice_fault,drain-port-idle,rtl/slice/psb_slice_datapath.sv,s/= drain_read \& /= 1'b1 \& /,psb_slice_tb,$(SLICE_LANES4_FILES),-GLANES=4)
