@@ -229,6 +229,30 @@ proc delay_before {input count name} {
         $delay setDoNotTouch 1
         $net setDoNotTouch 1
     }
+    return $cells
+}
+
+# Delay cells just put in front of a group's input are removed again, and
+# the input takes back the net that fed the first of them.
+proc take_back {input cells} {
+    set inst [$input getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set feed [[[lindex $cells 0] findITerm A] getNet]
+    set held_feed [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    foreach {delay net} $cells {
+        $delay setDoNotTouch 0
+        $net setDoNotTouch 0
+    }
+    $input disconnect
+    $input connect $feed
+    foreach {delay net} $cells {
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+    }
+    $feed setDoNotTouch $held_feed
+    $inst setDoNotTouch $held
 }
 
 # Every group gets delay cells until its registers' mean reaches the latest
@@ -245,13 +269,20 @@ proc shifted_latencies {groups corner offsets} {
 }
 
 # With a floor, only groups whose earliest register lies below it get cells,
-# enough to lift that register over the floor. The skew goal leaves room for
-# one cell over it.
-proc balance_clock_groups {corner {offsets {}} {floor ""} {rounds 4}} {
-    global clock_delay_step
+# enough to lift that register over the floor. With a ceiling as well, a
+# group whose latest register the new cells take past the ceiling loses them
+# again and is left as it stood, if its earliest register lay within the
+# skew goal of the ceiling. The cells of each round are legalized before
+# the groups are measured again, because legalization among held cells can
+# put a cell several um from its group's input, and that wire then adds
+# more delay than the cell itself. The last round only measures.
+proc balance_clock_groups {corner {offsets {}} {floor ""} {ceiling ""} {rounds 4}} {
+    global clock_delay_step clock_max_skew
     set groups [clock_groups]
     set cell_delay [dict create]
     set added_cells [dict create]
+    set round_cells [dict create]
+    set left [dict create]
     estimate_parasitics -placement
     set latencies [shifted_latencies $groups $corner $offsets]
     set target [tcl::mathfunc::max {*}[lmap {name range} $latencies {lindex $range 0}]]
@@ -265,8 +296,21 @@ proc balance_clock_groups {corner {offsets {}} {floor ""} {rounds 4}} {
             puts [format "clock balance: round %d %-9s mean %7.1f, %7.1f to %7.1f ps at %s" $round $name \
                 $latency $low $high $corner]
             if {[dict exists $added_cells $name]} {
-                lassign [dict get $added_cells $name] count before
+                lassign [dict get $added_cells $name] count before before_low
                 dict set cell_delay $name [expr {max(0.5 * $clock_delay_step, ($latency - $before) / $count)}]
+                if {$ceiling ne "" && $high > $ceiling && $before_low >= $ceiling - $clock_max_skew} {
+                    take_back [dict get $groups $name] [dict get $round_cells $name]
+                    dict set left $name 1
+                    set shift [expr {$latency - $before}]
+                    dict set latencies $name [lmap value $range {expr {$value - $shift}}]
+                    lassign [dict get $latencies $name] latency low high
+                    puts [format "clock balance: round %d %-9s takes back %d cells, which lifted it %.1f ps past the ceiling %.1f ps" \
+                        $round $name $count [expr {$high + $shift - $ceiling}] $ceiling]
+                }
+            }
+            if {[dict exists $left $name]} {
+                dict unset added_cells $name
+                continue
             }
             if {![dict exists $cell_delay $name]} {
                 dict set cell_delay $name [expr {($floor eq "" ? 1.25 : 1.0) * $clock_delay_step}]
@@ -278,13 +322,14 @@ proc balance_clock_groups {corner {offsets {}} {floor ""} {rounds 4}} {
                 set count [expr {int(ceil(($target - $low) / [dict get $cell_delay $name]))}]
             }
             dict unset added_cells $name
-            if {$count <= 0} continue
-            delay_before [dict get $groups $name] $count clock_balance_$name
-            dict set added_cells $name [list $count $latency]
+            if {$count <= 0 || $round == $rounds} continue
+            dict set round_cells $name [delay_before [dict get $groups $name] $count clock_balance_$name]
+            dict set added_cells $name [list $count $latency $low]
             incr added $count
         }
         puts [format "clock balance: round %d adds %d delay cells toward %.1f ps" $round $added $target]
         if {!$added} break
+        detailed_placement
         estimate_parasitics -placement
         set latencies [shifted_latencies $groups $corner $offsets]
     }

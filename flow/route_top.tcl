@@ -48,8 +48,8 @@ detailed_route -output_drc $reports/12_route_top_drc.rpt -droute_end_iter $route
 # only, and the spine's groups came out early once extracted. What the
 # detailed routes add to each group is measured on the extracted wires, and
 # delay cells lift every group whose earliest register lies further than
-# the skew goal below the latest register. The cells go in as an ECO, with
-# every other cell held in place.
+# the skew goal below the latest register, but never past that register.
+# The cells go in as an ECO, with every other cell held in place.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/12_route_top_balance.spef
 read_spef $level_dir/12_route_top_balance.spef
@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-balance_clock_groups $corner $offsets $floor
+balance_clock_groups $corner $offsets $floor $latest
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
