@@ -326,3 +326,60 @@ cts-top:   $(TOP_DIR)/10_cts_top.odb
 route-top: $(TOP_DIR)/12_route_top.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
 gds-top:   $(TOP_DIR)/final.gds
+
+# ============================================================================
+# Top before the IR repair
+# ============================================================================
+
+# The top with its M7 straps at 10.8 um everywhere, as in run R13, built from
+# the same netlist in a folder of its own, for the repair's maps and listing.
+TOP_UNREPAIRED_DIR    := $(BUILD)/kiskadee_psb_unrepaired
+TOP_UNREPAIRED_CONFIG := $(TOP_UNREPAIRED_DIR)/kiskadee_psb_unrepaired.toml
+TOP_UNREPAIRED_OUT    ?= $(BUILD)/signoff/kiskadee_psb-unrepaired
+
+$(eval $(call unrepaired_stage,kiskadee_psb,1_floorplan,$(TOP_NETLIST),$(TOP_SDC),$(SLICE_VIEWS),flow/floorplan.tcl))
+$(foreach stage,$(wordlist 2,9,$(LAYOUT_STAGES)),$(eval $(call unrepaired_stage,kiskadee_psb,$(stage),$(TOP_UNREPAIRED_DIR)/$(PREVIOUS_$(stage)).odb,$(TOP_SDC),$(SLICE_VIEWS),flow/$(patsubst $(firstword $(subst _, ,$(stage)))_%,%,$(stage)).tcl)))
+$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call unrepaired_stage,kiskadee_psb,$(stage),$(TOP_UNREPAIRED_DIR)/$(PREVIOUS_$(stage)).odb,$(TOP_SDC),$(TOP_VIEWS),flow/$(patsubst $(firstword $(subst _, ,$(stage)))_%,%,$(stage)).tcl)))
+
+$(TOP_UNREPAIRED_DIR)/final.stamp: $(TOP_UNREPAIRED_DIR)/13_fill_top.odb $(TOP_VIEWS) FORCE
+	@$(PYTHON) flow/settings.py sections flow/kiskadee_psb.cfg.tcl "Timing corners" "Clock tree" "Routing layers" \
+	    > $(TOP_UNREPAIRED_DIR)/final.settings
+	@$(STAMP) $@ $(TOP_UNREPAIRED_DIR)/13_fill_top.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_UNREPAIRED_DIR)/final.settings \
+	    flow/final_top.tcl flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(TOP_UNREPAIRED_DIR)/final.odb: $(TOP_UNREPAIRED_DIR)/final.stamp
+	$(call unrepaired_step,kiskadee_psb,final,flow/final_top.tcl,$(TOP_UNREPAIRED_DIR)/13_fill_top.odb,$(TOP_SDC))
+
+$(TOP_UNREPAIRED_DIR)/final.def $(TOP_UNREPAIRED_DIR)/final.v $(TOP_UNREPAIRED_DIR)/final.spef: $(TOP_UNREPAIRED_DIR)/final.odb
+
+$(TOP_UNREPAIRED_DIR)/final_gds.stamp: $(TOP_UNREPAIRED_DIR)/final.odb $(SLICE_DIR)/final.gds FORCE
+	@$(STAMP) $@ $(TOP_UNREPAIRED_DIR)/final.def $(SLICE_ABSTRACT) $(SLICE_DIR)/final.gds flow/gds.py flow/settings.py \
+	    flow/kiskadee_psb.cfg.tcl -- PLATFORM_DIR=$(PLATFORM_DIR) IR_REPAIR=0
+
+$(TOP_UNREPAIRED_DIR)/final.gds: $(TOP_UNREPAIRED_DIR)/final_gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(TOP_UNREPAIRED_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --settings flow/kiskadee_psb.cfg.tcl --block $(SLICE_ABSTRACT) $(SLICE_DIR)/final.gds \
+	    --out $@ > $(TOP_UNREPAIRED_DIR)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(TOP_UNREPAIRED_DIR)/logs/gds.log; exit 1; }
+
+# Sign-off configuration of the unrepaired top: the top's own, with its
+# layout taken from this folder
+$(TOP_UNREPAIRED_CONFIG): signoff/kiskadee_psb.toml $(TOP_UNREPAIRED_DIR)/final.odb
+	sed -e 's|^def *= *"build/kiskadee_psb/final.def"|def   = "$(TOP_UNREPAIRED_DIR)/final.def"|' \
+	    -e 's|^gds *= *"build/kiskadee_psb/final.gds"|gds   = "$(TOP_UNREPAIRED_DIR)/final.gds"|' \
+	    -e 's|^patience .*|&\nname     = "kiskadee_psb-unrepaired"|' \
+	    -e '1i # Made by flow/backend.mk from $<, with the unrepaired layout' $< > $@.tmp
+	@for key in def gds; do \
+	    grep -q "^$$key *= *\"$(TOP_UNREPAIRED_DIR)/final.$$key\"" $@.tmp \
+	        || { echo "$@: no $$key entry of the top's configuration was replaced"; rm -f $@.tmp; exit 1; }; \
+	done
+	@mv $@.tmp $@
+
+.PHONY: final-top-unrepaired ir-top-unrepaired
+
+final-top-unrepaired: $(TOP_UNREPAIRED_DIR)/final.odb $(TOP_UNREPAIRED_DIR)/final.gds
+
+# The drop of the unrepaired top is over its limit, so this run is expected
+# to fail the ir check.
+ir-top-unrepaired: views $(TOP_UNREPAIRED_CONFIG) $(TOP_UNREPAIRED_DIR)/final.gds
+	signoff run $(TOP_UNREPAIRED_CONFIG) --only power,ir -j $(THREADS) --out $(TOP_UNREPAIRED_OUT)

@@ -2,14 +2,23 @@
 # grid_top.tcl    Top grid, bumps to rails and slice pins
 # ============================================================================
 
+if {$ir_repair ni {0 1}} {
+    error "grid: IR_REPAIR is $ir_repair, where 0 or 1 is expected"
+}
+if {!$ir_repair} {
+    dict set strap_m7_slices pitch [dict get $strap_m7 pitch]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $strap_m5
 strap core M6 $strap_m6
 strap core M7 $strap_m7
-strap core M7 $strap_m7_leg -number_of_straps \
-    [expr {int(($west_leg_width - [dict get $strap_m7_leg offset]) / [dict get $strap_m7_leg pitch]) + 1}]
+if {$ir_repair} {
+    strap core M7 $strap_m7_leg -number_of_straps \
+        [expr {int(($west_leg_width - [dict get $strap_m7_leg offset]) / [dict get $strap_m7_leg pitch]) + 1}]
+}
 strap core M8 $strap_m8
 strap core M9 $strap_m9
 add_pdn_connect -grid core -layers {M1 M2}

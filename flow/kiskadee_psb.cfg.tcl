@@ -83,6 +83,10 @@ set strap_m6         {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7         {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set strap_m7_slices  {width 0.544 spacing 0.256 pitch 5.4 offset 2.0}
 set strap_m7_leg     {width 0.544 spacing 0.256 pitch 10.8 offset 7.4}
+
+# The grid before the repair, for its maps and listing: M7 at 10.8 um over
+# the whole top, as in run R13. Only the unrepaired build sets IR_REPAIR=0.
+set ir_repair        [expr {[info exists ::env(IR_REPAIR)] ? $::env(IR_REPAIR) : 1}]
 set fifo_strap_m5    {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 
 # Bumps sit on a 50 um grid, VDD and VSS in a checkerboard. M8 and M9 carry
