@@ -155,9 +155,32 @@ The block needs ``clk`` at 1.0 GHz and ``noc_clk`` at 800 MHz, which are
 asynchronous to each other, and ``scan_clk`` at 100 MHz for scan shift. The
 root clock muxes sit at the clock ports, so the die's tree ends at the
 ports. The top's timing views present the insertion from each clock port to
-the block's registers as clock-tree path arcs. At TT in run R14 the ``clk``
-insertion is 464 ps to 537 ps. The die must balance its own registers that
-talk to the block to that insertion.
+the block's registers as clock-tree path arcs, listed below at the smallest
+input slew of the views' tables (run R20). The die must balance its own
+registers that talk to the block to that insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Least insertion
+     - Most insertion
+     - Own target
+   * - ``clk``
+     - SS / TT / FF
+     - 476 / 351 / 279 ps
+     - 537 / 402 / 326 ps
+     - 530 ps at SS, skew 30 ps
+   * - ``noc_clk``
+     - SS / TT / FF
+     - 221 / 163 / 128 ps
+     - 254 / 186 / 151 ps
+     - 530 ps at SS, skew 30 ps
+
+The targets and their derivation are in the Kiskadee-PSB Specification,
+Top clock trees.
 
 5 Resets
 ========
@@ -195,8 +218,12 @@ and are estimates.
 ======
 
 The sixteen scan chains, their order and their lengths are written by the
-stitch into ``build/kiskadee_psb/chains.json``. Chains 14 and 15 hold the
-NoC-domain registers alone and are timed on ``noc_clk`` in ``func``. A chain
+stitch into ``build/kiskadee_psb/chains.json``. Chains 0 to 13 enter the
+slice chains straight from their ``scan_in`` pins and end in the top's core
+registers, 1,511 to 1,834 flip-flops each. Chains 14 and 15 hold the
+NoC-domain registers alone (about 596 each) and are timed on ``noc_clk`` in
+``func``. The four flops of the reset gate chains are on no chain
+(Kiskadee-PSB Specification, Scan). A chain
 of odd length comes out inverted, because the scan flop has only an
 inverting output. Scan needs ``scan_mode`` and ``scan_en`` high and
 ``scan_clk`` running, and a functional reset of both pins after the scan
