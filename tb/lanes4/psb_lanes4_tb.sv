@@ -68,6 +68,15 @@ module psb_lanes4_tb;
   logic          mbist_done;
   logic          mbist_fail;
 
+  // The register resets leave their synchronizers only at the second clk
+  // edge after power-up, so until then the design's assertions, which are
+  // disabled in reset, see an unknown reset in four-state simulation.
+  initial begin
+    $assertoff;
+    #3.2;
+    $asserton;
+  end
+
   initial begin
     clk         = 1'b0;
     noc_clk     = 1'b0;
