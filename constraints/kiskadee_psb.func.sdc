@@ -142,9 +142,12 @@ set_output_delay {*}$noc_clock -min 0   $drain_outputs
 # the first stage of each register synchronizer (noc_rst_n also into the core
 # domain) and the clear and set pins of each gate chain. Every first stage
 # resolves the pin on its own clock, and the second stage of a gate chain is
-# released with its D equal to its set value, so no path from either pin
-# needs a timing check.
-set_false_path -from [get_ports {rst_n noc_rst_n}]
+# released with its D equal to its set value. The fall is bounded to one core
+# period, so that every chain sees it within a cycle of the others.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n noc_rst_n}]
+
+# The pins are not clocked, so there is no hold relation to check
+set_false_path -hold -from [get_ports {rst_n noc_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and noc_clk
