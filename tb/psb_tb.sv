@@ -306,7 +306,10 @@ module psb_tb;
       fail("mbist_fail without mbist_done");
     if (outputs_checked && !bist_expected && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
       fail("mbist_done or mbist_fail high without a BIST request");
-    if (bist_running && upd_ready !== 1'b0)
+    // In a gate-level run from a random start, the cell model of the gate
+    // chain's set-and-clear flop acts on an event, so its output is
+    // random until the first clk edge although its pin is low
+    if (bist_running && clk_cycles > 1 && upd_ready !== 1'b0)
       fail("upd_ready high while BIST runs");
   end
 
