@@ -17,7 +17,8 @@ Static IR Drop
 The block has one supply pair, VDD and VSS, at the 0.7 V of the typical
 corner at which sign-off runs its power and drop analysis. The top's grid
 runs from the bumps on M9 and M8 down through M7 straps (0.544 um wide, on a
-5.4 um pitch since run R14) onto the slices' M6 pins and onto the top's own
+5.4 um pitch over the slices and the west leg and 10.8 um over the spine
+strip since run R19) onto the slices' M6 pins and onto the top's own
 M6 and M5 straps.
 
 Each slice carries its supply from its M6 straps (0.288 um on a 5.4 um
@@ -96,9 +97,9 @@ The power of each level over the window is listed below.
      - 100% of 75,823
      - R17 ``r17_slice_ir_before``
    * - top, with four slices
-     - 199.6 mW
-     - 100% of 175,416
-     - R14, whole sign-off
+     - 199.3 mW
+     - see the power check of the run
+     - R21, whole sign-off
 
 The power check requires at least 95% of the pins annotated. In the top's
 analysis each slice draws the 34.45 mW of the slice's own run, and the top's
@@ -111,9 +112,9 @@ logic and FIFO macros draw the rest.
 The worst drop of each rail is listed below at the virus power, as measured,
 and at 1.25 times that power. The second figure is the first multiplied by
 1.25, since static drop is linear in current. It is not the result of a
-run. The top's figures are those of runs R13 and R14, made on the top's grid
-before and after its M7 repair, and will be replaced once the top's new grid
-has been run.
+run. The top's figures are those of run R21 on the final layout, and of the
+same netlist built with the top's grid before its repair (M7 at 10.8 um
+everywhere, ``make final-top-unrepaired ir-top-unrepaired``).
 
 .. list-table::
    :header-rows: 1
@@ -163,59 +164,71 @@ has been run.
      - R14
    * - top, before its repair
      - VDD
-     - 2.18%
-     - 2.73%
+     - 2.181%
+     - 2.726%
      - 2.5%
-     - R13
+     - R21, unrepaired top
    * - top, before its repair
      - VSS
-     - 2.15%
-     - 2.69%
+     - 2.150%
+     - 2.687%
      - 2.5%
-     - R13
+     - R21, unrepaired top
    * - top
      - VDD
-     - 1.549%
-     - 1.936%
+     - 1.577%
+     - 1.971%
      - 2.5%
-     - R14
+     - R21
    * - top
      - VSS
-     - 1.749%
-     - 2.187%
+     - 1.766%
+     - 2.208%
      - 2.5%
-     - R14
+     - R21
    * - top and slice, before the top's repair
      - VDD
-     - 2.407%
-     - 3.009%
+     - 2.408%
+     - 3.010%
      - 3.0%
-     - R13
+     - R21 and R13
    * - top and slice, before the top's repair
      - VSS
-     - 2.409%
-     - 3.011%
+     - 2.411%
+     - 3.014%
      - 3.0%
-     - R13
+     - R21 and R13
    * - top and slice
      - VDD
-     - 1.751%
-     - 2.189%
+     - 1.779%
+     - 2.224%
      - 3.0%
-     - R14
+     - R21 and R14
    * - top and slice
      - VSS
-     - 1.980%
-     - 2.475%
+     - 1.997%
+     - 2.496%
      - 3.0%
-     - R14
+     - R21 and R14
 
 On the present layouts every rail is within its limit, and the two levels
-together stay 0.525 points under the 3% on VSS. The combined figure adds the
-top's worst point to the slice's worst point, which need not lie together,
-so it is conservative. The slice's own figure (from ideal M6 pins) is not
-part of the sum, because the analysis fed at the M7 vias counts the same
-path and the drop along M6 as well.
+together stay 0.504 points under the 3% on VSS. The slice fed at the top's
+M7 vias was last run in R14. Its feed points are unchanged since (``make
+ir-feed-sources-check`` matches, 286 on each net), so its figures are added
+to run R21's. Before the top's repair the slice fed at the M7 vias of the
+10.8 um straps dropped 0.227% on VDD and 0.261% on VSS (run R13), which the
+rows before the repair use.
+
+The layout before the final one (run R20) read 2.001% on VSS, over the
+top's 2.0%, at a read clock buffer of the fill FIFO in the west leg's north
+row, where the nearest bumps are 45 um away. The leg's north edge has
+little margin, and the top's figure moves by about 0.2 points between
+builds of the same grid.
+
+The combined figure adds the top's worst point to the slice's worst point,
+which need not lie together, so it is conservative. The slice's own figure
+(from ideal M6 pins) is not part of the sum, because the analysis fed at the
+M7 vias counts the same path and the drop along M6 as well.
 
 The worst points are listed below.
 
@@ -244,12 +257,19 @@ The worst points are listed below.
    * - slice fed at M7 vias
      - VSS
      - ``port_buffer_upd_data_214_`` (45.279, 1.62)
+   * - top, before its repair
+     - VDD
+     - ``u_slice1`` (197.235, 129.687)
+   * - top, before its repair
+     - VSS
+     - ``u_slice2`` (262.035, 129.303)
    * - top
      - VDD
-     - ``u_fill_fifo_g_macro_3_u_sram_u_macro_rclk_buffer`` (71.955, 319.95)
+     - (48.14, 319.95), in the west leg's north row, by the drain FIFO's
+       read clock buffers
    * - top
      - VSS
-     - ``u_fill_fifo_g_macro_2_u_sram_u_macro_rclk_buffer`` (72.009, 291.06)
+     - (71.93, 291.06), by the fill FIFO's read clock buffers
 
 
 4 Maps
@@ -277,14 +297,15 @@ sign-off runs named below.
      - 0 to 1.0%
      - R17 ``r17_slice_ir_after``
      - slice as built
-   * - runs/r13_top_ir_before_{VDD,VSS}.png
+   * - runs/r21_top_ir_before_{VDD,VSS}.png
      - 0 to 2.5%
-     - R13
+     - R21, unrepaired top
      - top, M7 straps on 10.8 um
-   * - runs/r14_top_ir_after_{VDD,VSS}.png
+   * - runs/r21_top_ir_after_{VDD,VSS}.png
      - 0 to 2.5%
-     - R14
-     - top, M7 straps on 5.4 um
+     - R21
+     - top, M7 on 5.4 um over the slices and the leg, 10.8 um over the
+       spine strip
 
 Before the repair the slice's drop peaks beside the clock pins of the four
 bank 1 macros, at the east ends of the rows, and more weakly at the bank 0
@@ -333,16 +354,19 @@ placement. The clock tree is rebuilt on each, so the listing also holds the
 other 222 clock buffers that the tree builder placed differently, added or
 removed.
 
-The top's repair of run R14 is listed in that run's record. A listing from
-the DEFs waits for the top's unrepaired layout (``make repair-listing-top``
-with ``TOP_BEFORE_DEF``).
+The top's listing is runs/r21_top_repair_listing.txt (``make
+repair-listing-top``), from the unrepaired and the final layout of run R21.
+It adds 29 M7 straps on each net (over the slices at 5.4 um and the second
+set over the west leg), and holds 906 clock buffers that the two builds
+placed differently, since the straps change the placement and each build
+balances its own tree.
 
 
 6 Timing after the grid changes
 ===============================
 
 The last change of straps and clock buffers was that of run R11 in the
-slice and that of run R14 in the top. The sign-off timing of both levels
+slice and that of run R21 in the top. The sign-off timing of both levels
 since then is listed below (worst over modes and corners, setup at SS and
 hold at FF).
 
@@ -361,21 +385,20 @@ hold at FF).
    * - slice after the hold ECO (present)
      - +35.0 ps
      - +10.8 ps
-     - R12, whole sign-off
-   * - top after the IR repair (present)
-     - +5.8 ps
-     - +6.6 ps
-     - R14, whole sign-off
+     - R20, whole sign-off
+   * - top, present grid and clock trees
+     - see R21
+     - see R21
+     - R21, whole sign-off
    * - top with four slices, flat
-     - +11.7 ps
-     - +13.1 ps
-     - R14, flat timing
+     - +24.8 ps
+     - +12.1 ps
+     - R20, flat timing
 
 Rebuilt in run R17, the slice's DEF and GDS came out byte for byte as those
-that its last whole sign-off read (SIGNOFF PASS, the figures of run R12).
-The top's M7 straps took tracks from its clock trees, and
-the project's own check of the top's clock skew fails at 75.5 ps against
-30 ps at SS (run R14).
+that its whole sign-off read (SIGNOFF PASS, runs R12 and R20). The top's
+grid and clock trees were last changed for run R21, which is also the run
+of its figures above.
 
 
 7 Not analysed

@@ -27,4 +27,10 @@ R12    slice hold ECO, whole run      a631019    final     +35.0     0         +
 R13    top routed, whole run          ffda35c    final     +37.1     0         +14.4 FF       16, free       0                  115,919.3 core
 R14    top IR repair, whole run       62f2234    final     +5.8      0         +6.6 FF        44, free       0                  115,919.3 core
 R15    top bench at four lanes        239a309    RTL       n/a       n/a       n/a            n/a            n/a                500 rows / kcycle
+R16    protocol and pipeline models   b42c2d3    model     n/a       n/a       n/a            n/a            n/a                27 runs as expected
+R17    slice IR before and after      1037a0e    final     +35.8     0         +13.6 FF       0              0                  8,181.1 core
+R18    top, new resets and scan       824c3c2    final     +24.4     0         +8.4 FF        n/a            0                  115,919.3 core
+R19    top clock trunk, trial         9248060    final     +41.4     0         +9.0 FF        n/a            0                  147,590 inst.
+R20    whole sign-off, both levels    521e62a    final     +55.8     0         +11.4 FF       n/a            0                  149,852 inst.
+R21    whole sign-off, top rebuilt    ddc81de    final     +88.0     0         +8.8 FF        n/a            0                  150,284 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
