@@ -33,4 +33,5 @@ R18    top, new resets and scan       824c3c2    final     +24.4     0         +
 R19    top clock trunk, trial         9248060    final     +41.4     0         +9.0 FF        n/a            0                  147,590 inst.
 R20    whole sign-off, both levels    521e62a    final     +55.8     0         +11.4 FF       n/a            0                  149,852 inst.
 R21    whole sign-off, top rebuilt    ddc81de    final     +88.0     0         +8.8 FF        n/a            0                  150,284 inst.
+R22    gatesim alone on R21           4ed2869    final     n/a       n/a       n/a            n/a            n/a                24 of 24 runs
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============

@@ -62,7 +62,14 @@ acted on its low set pin, since the model acts on an event. The check
 starts after the first clk edges since commit 4ed2869. The slew failure
 lies on the scan enable tree and a repair buffer of the rebuilt placement,
 at SS, 8% over the limit; run R20's placement of the same flow had none.
-Both are open for the next run.
+The slew failure stands in signoff/pending for the next run.
+
+Run R22 reran gatesim alone on the R21 layout at commit 4ed2869 (``--only
+gatesim -j 8``, its own output folder):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 359 s
 
 3 Own checks
 ------------
