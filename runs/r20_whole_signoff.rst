@@ -93,3 +93,28 @@ flow setup SS, hold FF (ps)            +47.1, +12.1           +83.8, +9.5
 The skew at SS is 0.8 ps over the tree's own target on the R21 layout, and
 the instance count 0.6 points over its tolerance. Both stand in
 signoff/pending with their causes.
+
+4 Other checks of this pass
+---------------------------
+
+Before run R20, the first build of the integrated top (commit 9248060, the
+clock scripts of run R19 on the new netlist) failed the own clock check at
+SS: skew 36.4 ps and latency 539.4 ps, with 149,998 placed instances. The
+route stage's ECO had put one delay cell before each far fill group's tap,
+which with every other cell held landed 7.4 um away and added 30 ps where
+19 were foreseen. With the cells legalized before each measurement and the
+latest register as a ceiling (commit 18766de), the same netlist gave
+23.3 ps and 519.4 ps, the layout of run R20.
+
+The slice's route entry check was said in an earlier record to read slack
+in seconds. It was run at commit 87f4e41 on the slice's global routes with
+its floor set to 300 ps in a scratch copy of the settings, and stopped as it
+must, reading picoseconds:
+
+.. code-block:: text
+
+   Error: route.tcl, 25 route: setup slack at SS is 23.50 ps on the global routes, under 300 ps
+
+No change was needed. The top's abstract, with blockages that follow the L
+outline, was read back by OpenROAD as one macro with 40 blockage rectangles
+(run R14's database, commit 810178b).
