@@ -19,6 +19,10 @@ PNR ?= $(LAYPNR)
 ROUTER_SETTINGS := tools/route_settings.tcl
 export ROUTER_SETTINGS
 
+# Repair options of the tool's own that the top's clock tree stage sources
+REPAIR_SETTINGS := tools/repair_settings.tcl
+export REPAIR_SETTINGS
+
 STAMP = $(PYTHON) scripts/content_stamp.py
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 
