@@ -190,22 +190,3 @@ proc check_timing_setup {} {
         error "timing setup: $open unconstrained endpoints"
     }
 }
-
-proc json_string {text} {
-    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
-
-proc check_supplies {} {
-    set open 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-                incr open
-            }
-        }
-    }
-    if {$open} {
-        error "supply: $open supply pins unconnected"
-    }
-}

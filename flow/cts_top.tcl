@@ -666,9 +666,10 @@ report_block_clocks 10_cts_top_tree
 # Repair
 # ----------------------------------------------------------------------------
 
+source $::env(REPAIR_SETTINGS)
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

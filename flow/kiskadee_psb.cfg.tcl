@@ -310,6 +310,12 @@ set route_slew_margin    30
 
 set route_iterations     64
 
+# Share of each slew limit that the routed loads keep, and the sizes that
+# their drivers are taken up to
+set route_slew_share     0.85
+set route_slew_sizes     {BUF {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+                          INV {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}}
+
 # Least setup slack on the global routes, in ps, at which routing starts
 set route_setup_floor    -20
 
