@@ -38,14 +38,18 @@ early: views place-slice synth-top
 	signoff run signoff/psb_slice.toml --early $(BUILD)/psb_slice/8_scan_stitch.def
 	signoff run signoff/kiskadee_psb.toml --early $(BUILD)/kiskadee_psb/synth.v
 
+# Extra options of the sign-off runs, such as -j 8 or --record
+SIGNOFF_FLAGS ?=
+
 # Full sign-off of both levels, slice first, each on its rebuilt layout,
-# then the project's own checks on the final netlists and layouts. Every own
-# check runs even when another fails, and make fails if any of them does.
+# then the project's own checks on the final netlists and layouts. The own
+# checks run whatever the top's verdict, every one even when another fails,
+# and make fails if the top's sign-off or any of them does.
 signoff: views final-slice gds-slice views-slice
-	signoff run signoff/psb_slice.toml
+	signoff run signoff/psb_slice.toml $(SIGNOFF_FLAGS)
 	$(MAKE) final-top gds-top
-	signoff run signoff/kiskadee_psb.toml
-	$(MAKE) -k own-checks
+	status=0; signoff run signoff/kiskadee_psb.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 FINAL_NETLISTS = SCAN_SLICE_NETLIST=$(BUILD)/psb_slice/final.v \
                  SCAN_TOP_NETLIST=$(BUILD)/kiskadee_psb/final.v \
