@@ -69,7 +69,7 @@ proc report_block_clocks {stage} {
                 set inst [sta::sta_to_db_inst [get_property $pin instance]]
                 set master [[$inst getMaster] getName]
                 if {$master in $block_masters} {
-                    lassign [block_insertion $master $corner] least most
+                    lassign [block_insertion $master $corner [worst_slew $pin $corner]] least most
                     lappend slices [expr {$early + $least}] [expr {$late + $most}]
                 } elseif {![[$inst getMaster] isBlock]} {
                     lappend top [expr {($early + $late) / 2.0}]
@@ -90,25 +90,39 @@ proc report_block_clocks {stage} {
     close $table
 }
 
-# Least and most insertion delay of a block's view at one corner, from the
-# first entry of its clock tree path tables.
-proc block_insertion {master corner} {
-    global block_insertion_cache
-    if {![info exists block_insertion_cache($master,$corner)]} {
+# Least and most insertion delay of a block's view at one corner, read from
+# its clock tree path tables at the slew of its clock pin. A delay cell in
+# front of a slice's pin slows that slew, and the view then adds up to 20 ps
+# more than at its first entry, which the routed balance had missed.
+proc block_insertion {master corner slew} {
+    global block_view_text
+    if {![info exists block_view_text($master,$corner)]} {
         set file [open $::env(BUILD_ROOT)/$master/${master}_$corner.lib]
-        set view [read $file]
+        set block_view_text($master,$corner) [read $file]
         close $file
-        set values {}
-        foreach kind {min max} {
-            set at [string first "timing_type : ${kind}_clock_tree_path;" $view]
-            if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([-0-9.eE]+)} $view -> value]} {
-                error "block clocks: the $corner view of $master has no ${kind}_clock_tree_path"
-            }
-            lappend values $value
-        }
-        set block_insertion_cache($master,$corner) $values
     }
-    return $block_insertion_cache($master,$corner)
+    set view $block_view_text($master,$corner)
+    set values {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $view]
+        set table {cell_rise\(([^)]*)\) \{\s*(?:index_1\("([^"]+)"\);\s*)?values\("([^"]+)"}
+        if {$at < 0 || ![regexp -start $at $table $view -> template index row]} {
+            error "block clocks: the $corner view of $master has no ${kind}_clock_tree_path"
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"}]
+        if {$index eq "" && ![regexp $pattern $view -> index]} {
+            error "block clocks: the $corner view of $master has no slew index for $template"
+        }
+        set slews [split $index ,]
+        set delays [split $row ,]
+        for {set k 0} {$k < [llength $slews] - 1} {incr k} {
+            if {$slew <= [lindex $slews $k+1] || $k == [llength $slews] - 2} break
+        }
+        set low [lindex $slews $k]
+        set share [expr {max(0.0, min(1.0, ($slew - $low) / ([lindex $slews $k+1] - $low)))}]
+        lappend values [expr {[lindex $delays $k] + $share * ([lindex $delays $k+1] - [lindex $delays $k])}]
+    }
+    return $values
 }
 
 # ----------------------------------------------------------------------------
@@ -182,7 +196,7 @@ proc group_latencies {groups corner} {
         set inst [$input getInst]
         if {[[$inst getMaster] isBlock]} {
             set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-            lassign [block_insertion [[$inst getMaster] getName] $corner] least most
+            lassign [block_insertion [[$inst getMaster] getName] $corner [worst_slew $pin $corner]] least most
             set insertion [expr {($least + $most) / 2.0}]
             set range [lmap value [arrival_range $pin clk $corner] {expr {$value + $insertion}}]
         } else {
