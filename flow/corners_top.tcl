@@ -91,9 +91,9 @@ proc report_block_clocks {stage} {
 }
 
 # Least and most insertion delay of a block's view at one corner, read from
-# its clock tree path tables at the slew of its clock pin. A delay cell in
-# front of a slice's pin slows that slew, and the view then adds up to 20 ps
-# more than at its first entry, which the routed balance had missed.
+# its clock tree path tables at the slew of its clock pin, as the clock check
+# reads them. The slice's tables rise by about 20 ps from 0 to 80 ps of slew,
+# and a delay cell in front of its pin slows that slew.
 proc block_insertion {master corner slew} {
     global block_view_text
     if {![info exists block_view_text($master,$corner)]} {

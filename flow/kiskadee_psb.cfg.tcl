@@ -342,7 +342,7 @@ set own_instances_target       130000
 # Hold repair after the top's tree adds 10,000 to 15,000 cells (run R07), up to 12% of the whole
 set own_instances_tolerance    0.15
 # Latency at any clock pin in ps. The trunk reaches the slices' pins at
-# about 300 ps at SS, and their views add about 222 ps of mean insertion at
-# the pins' slew, so their registers stand near 520 ps, and every other
-# register lies within the skew goal of them.
+# 295 to 314 ps at SS, and their views add 217 ps of mean insertion at the
+# pins' slew, so their registers stand at 521 ps on average (run R23), and
+# every other register lies within the skew goal of that.
 set own_clock_latency_max      550
