@@ -7,7 +7,8 @@ R23 Top repair trials
 
 These trials were run stage by stage in scratch folders, each from a saved
 database of the R21 build (commit ddc81de), with 4 threads each and the
-scripts as noted. None of them is a sign-off run. The closing run (R24)
+scripts as noted. The trials E2 to E7 are named in the order in which they
+were made; E1 is the slew sizing alone on R21's global routes. None of them is a sign-off run. The closing run (R24)
 rebuilds everything from the committed scripts that came out of them.
 
 1 Slew of the scan enable tree
@@ -71,11 +72,33 @@ padding on the global routes, which protects the routed hold. E4 removes
 6,800 but leaves routed ends under 0 at FF, which would need a hold ECO on
 the routed database. That was not written.
 
-3 Skew
-------
+3 Skew and latency
+------------------
 
-The skew of ``clk`` at SS moved between 30.8 and 48.7 ps across these
-trials, with the earliest pin on a drain FIFO macro's ``wclk`` buffer or a
-BIST result register, and the latest on ``u_slice2/clk`` or the far fill
-stage. A larger reserve in the routed balance (E5) lifted the early groups
-and the latest register with them, so the skew grew. The skew stays open.
+The skew of ``clk`` at SS moved between 30.8 and 48.7 ps across trials E4
+to E6, with the earliest pin on a drain FIFO macro's ``wclk`` or a BIST
+result register, and the latest on ``u_slice2/clk`` or the far fill stage.
+A larger reserve in the routed balance (E5) lifted the early groups and the
+latest register with them, so the skew grew.
+
+The balance read each slice's insertion from the first entry of its view's
+tables, at an ideal edge, while the clock check reads it at the slew of the
+slice's clock pin. In E6 the routed balance put ``u_slice2`` at 512.6 ps
+and the check at 523.7 ps. Trial E7 ran the scripts of E6 with the balance
+reading the views at the pins' slew, from R21's placement.
+
+=====  =========  ===========  ================  ===================  =============
+trial  skew SS    latency SS   skew TT, FF       routed hold, FF ps   top instances
+                                                                      after groute
+=====  =========  ===========  ================  ===================  =============
+E6     34.4       523.7        27.4, 26.1        +5.2                 65,255
+E7     23.5       536.3        24.4, 25.6        +4.9                 63,767
+=====  =========  ===========  ================  ===================  =============
+
+On E7's layout the slices' pins see 18 to 21 ps of slew at SS, where the
+views add 217 to 218 ps of mean insertion against 212 ps at an ideal edge,
+and the trunk reaches the pins at 295 to 314 ps. The latency target of
+530 ps had been derived from a trunk arrival of 282 ps and the insertion at
+an ideal edge. Derived again from these figures, the slices' registers
+stand at 521 ps on average and the target is 550 ps. E7 was kept, and the
+closing run R24 rebuilds it from the committed scripts.
