@@ -28,7 +28,10 @@ check runs all twelve on the RTL and its gatesim check on both levels' final
 netlists. ``make model`` runs the Murphi models ``model/psb_messages.m``
 (messages) and ``model/psb_pipeline.m`` (pipeline). The last column gives
 each finding's covering run, its result and the run record that holds it.
-A finding is closed when its covering run passes.
+A finding is closed when its covering run passes. The closing run R24 ran
+every testbench run, sign-off check and own check named in the table again
+on the final netlists and layouts of both levels, and every one passed.
+``make model`` is not part of that run, and its last pass is run R20's.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +167,7 @@ A finding is closed when its covering run passes.
        die-area goal added at RTL freeze (section 2).
      - Cell-count record in runs/ at the first synthesis, and the instance
        count. 14,392 slice cells at the first synthesis (run R01). The
-       instance count of the whole design is in the README and run R20.
+       instance count of the whole design is 146,206 (+12.5%, run R24).
    * - R12
      - A handshake can complete in the cycle in which a reset is asserted,
        because ``upd_ready``, ``fill_credit`` and ``drain_valid`` come from

@@ -97,9 +97,9 @@ The power of each level over the window is listed below.
      - 100% of 75,823
      - R17 ``r17_slice_ir_before``
    * - top, with four slices
-     - 199.3 mW
-     - see the power check of the run
-     - R21, whole sign-off
+     - 199.1 mW (157.9 mW macros and slices)
+     - 100% of 162,295
+     - R24, whole sign-off
 
 The power check requires at least 95% of the pins annotated. In the top's
 analysis each slice draws the 34.45 mW of the slice's own run, and the top's
@@ -112,7 +112,7 @@ logic and FIFO macros draw the rest.
 The worst drop of each rail is listed below at the virus power, as measured,
 and at 1.25 times that power. The second figure is the first multiplied by
 1.25, since static drop is linear in current. It is not the result of a
-run. The top's figures are those of run R21 on the final layout, and of the
+run. The top's figures are those of run R24 on the final layout, and of the
 same netlist built with the top's grid before its repair (M7 at 10.8 um
 everywhere, ``make final-top-unrepaired ir-top-unrepaired``).
 
@@ -167,55 +167,55 @@ everywhere, ``make final-top-unrepaired ir-top-unrepaired``).
      - 2.181%
      - 2.726%
      - 2.5%
-     - R21, unrepaired top
+     - R24, unrepaired top
    * - top, before its repair
      - VSS
-     - 2.150%
-     - 2.687%
+     - 2.149%
+     - 2.686%
      - 2.5%
-     - R21, unrepaired top
+     - R24, unrepaired top
    * - top
      - VDD
-     - 1.577%
-     - 1.971%
+     - 1.578%
+     - 1.972%
      - 2.5%
-     - R21
+     - R24
    * - top
      - VSS
-     - 1.766%
-     - 2.208%
+     - 1.834%
+     - 2.293%
      - 2.5%
-     - R21
+     - R24
    * - top and slice, before the top's repair
      - VDD
      - 2.408%
      - 3.010%
      - 3.0%
-     - R21 and R13
+     - R24 and R13
    * - top and slice, before the top's repair
      - VSS
-     - 2.411%
-     - 3.014%
+     - 2.410%
+     - 3.013%
      - 3.0%
-     - R21 and R13
+     - R24 and R13
    * - top and slice
      - VDD
-     - 1.779%
-     - 2.224%
+     - 1.780%
+     - 2.225%
      - 3.0%
-     - R21 and R14
+     - R24
    * - top and slice
      - VSS
-     - 1.997%
-     - 2.496%
+     - 2.065%
+     - 2.581%
      - 3.0%
-     - R21 and R14
+     - R24
 
 On the present layouts every rail is within its limit, and the two levels
-together stay 0.504 points under the 3% on VSS. The slice fed at the top's
-M7 vias was last run in R14. Its feed points are unchanged since (``make
-ir-feed-sources-check`` matches, 286 on each net), so its figures are added
-to run R21's. Before the top's repair the slice fed at the M7 vias of the
+together stay 0.419 points under the 3% on VSS. The slice fed at the top's
+M7 vias was run again in R24 (``make ir-feed-slice``) and gave the figures
+of run R14, 0.202% and 0.231%. Its feed points are unchanged since R14
+(``make ir-feed-sources-check`` matches, 286 on each net). Before the top's repair the slice fed at the M7 vias of the
 10.8 um straps dropped 0.227% on VDD and 0.261% on VSS (run R13), which the
 rows before the repair use.
 
@@ -223,7 +223,7 @@ The layout before the final one (run R20) read 2.001% on VSS, over the
 top's 2.0%, at a read clock buffer of the fill FIFO in the west leg's north
 row, where the nearest bumps are 45 um away. The leg's north edge has
 little margin, and the top's figure moves by about 0.2 points between
-builds of the same grid.
+builds of the same grid (1.766% in run R21 and 1.834% in run R24).
 
 The combined figure adds the top's worst point to the slice's worst point,
 which need not lie together, so it is conservative. The slice's own figure
@@ -297,13 +297,13 @@ sign-off runs named below.
      - 0 to 1.0%
      - R17 ``r17_slice_ir_after``
      - slice as built
-   * - runs/r21_top_ir_before_{VDD,VSS}.png
+   * - runs/r24_top_ir_before_{VDD,VSS}.png
      - 0 to 2.5%
-     - R21, unrepaired top
+     - R24, unrepaired top
      - top, M7 straps on 10.8 um
-   * - runs/r21_top_ir_after_{VDD,VSS}.png
+   * - runs/r24_top_ir_after_{VDD,VSS}.png
      - 0 to 2.5%
-     - R21
+     - R24
      - top, M7 on 5.4 um over the slices and the leg, 10.8 um over the
        spine strip
 
@@ -354,10 +354,10 @@ placement. The clock tree is rebuilt on each, so the listing also holds the
 other 222 clock buffers that the tree builder placed differently, added or
 removed.
 
-The top's listing is runs/r21_top_repair_listing.txt (``make
-repair-listing-top``), from the unrepaired and the final layout of run R21.
+The top's listing is runs/r24_top_repair_listing.txt (``make
+repair-listing-top``), from the unrepaired and the final layout of run R24.
 It adds 29 M7 straps on each net (over the slices at 5.4 um and the second
-set over the west leg), and holds 906 clock buffers that the two builds
+set over the west leg), and holds 955 clock buffers that the two builds
 placed differently, since the straps change the placement and each build
 balances its own tree.
 
@@ -366,7 +366,7 @@ balances its own tree.
 ===============================
 
 The last change of straps and clock buffers was that of run R11 in the
-slice and that of run R21 in the top. The sign-off timing of both levels
+slice and the rebuild of run R24 in the top. The sign-off timing of both levels
 since then is listed below (worst over modes and corners, setup at SS and
 hold at FF).
 
@@ -386,19 +386,23 @@ hold at FF).
      - +35.0 ps
      - +10.8 ps
      - R20, whole sign-off
+   * - slice, present
+     - +35.0 ps
+     - +10.8 ps
+     - R24, whole sign-off
    * - top, present grid and clock trees
-     - see R21
-     - see R21
-     - R21, whole sign-off
+     - +82.1 ps
+     - +4.0 ps
+     - R24, whole sign-off
    * - top with four slices, flat
      - +24.8 ps
-     - +12.1 ps
-     - R20, flat timing
+     - +4.9 ps
+     - R24, flat timing
 
 Rebuilt in run R17, the slice's DEF and GDS came out byte for byte as those
 that its whole sign-off read (SIGNOFF PASS, runs R12 and R20). The top's
-grid and clock trees were last changed for run R21, which is also the run
-of its figures above.
+grid and clock trees were last built for run R24, which is also the run of
+its figures above.
 
 
 7 Not analysed

@@ -34,4 +34,6 @@ R19    top clock trunk, trial         9248060    final     +41.4     0         +
 R20    whole sign-off, both levels    521e62a    final     +55.8     0         +11.4 FF       n/a            0                  149,852 inst.
 R21    whole sign-off, top rebuilt    ddc81de    final     +88.0     0         +8.8 FF        n/a            0                  150,284 inst.
 R22    gatesim alone on R21           4ed2869    final     n/a       n/a       n/a            n/a            n/a                24 of 24 runs
+R23    top repair trials E1 to E7     2fbe28f    final     +72.8     0         +4.9 FF        n/a            n/a                63,767 top inst.
+R24    closing run, both levels       c6159cb    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============

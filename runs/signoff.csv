@@ -4,20 +4,20 @@ kiskadee_psb,bench_lanes,8
 kiskadee_psb,bench_rows_per_kcycle,1000
 kiskadee_psb,bench_virus_end_ns,3602
 kiskadee_psb,bench_virus_start_ns,1102
-kiskadee_psb,cell_area_um2,7337.81
+kiskadee_psb,cell_area_um2,7164.09
 kiskadee_psb,core_area_um2,115919
 kiskadee_psb,die_area_um2,116657
 kiskadee_psb,excepted_endpoints,116
 kiskadee_psb,exceptions,13
-kiskadee_psb,hold_slack_ns,0.008781
+kiskadee_psb,hold_slack_ns,0.004014
 kiskadee_psb,max_delays_ns,1
 kiskadee_psb,period_ns,1
-kiskadee_psb,power_mw,199.446
+kiskadee_psb,power_mw,199.137
 kiskadee_psb,row_rate,1000
-kiskadee_psb,setup_slack_ns,0.087995
+kiskadee_psb,setup_slack_ns,0.082126
 kiskadee_psb,synth_cells,23097
 kiskadee_psb,timed_endpoints,43298
-kiskadee_psb,wire_length_um,934521
+kiskadee_psb,wire_length_um,926854
 psb_slice,bench_cycles,4276
 psb_slice,bench_lanes,8
 psb_slice,bench_rows_per_kcycle,1000
