@@ -21,6 +21,13 @@ levels from the checkout and copies the views below into
 it and the run named on the command line (``HANDOFF_RUN``). None of these
 files is kept in the repository.
 
+In run R24 the whole target was run after ``make signoff`` in the same
+clean checkout. It wrote 22 files, and the checksums of both levels' DEF
+and GDS, the slice's abstract and timing views and the constraints equal
+those of the files that the two sign-off runs read. The manifest marks the
+commit as modified, because the record of that run's figures had just been
+written into runs/signoff.csv of the checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 32 42
@@ -156,7 +163,7 @@ asynchronous to each other, and ``scan_clk`` at 100 MHz for scan shift. The
 root clock muxes sit at the clock ports, so the die's tree ends at the
 ports. The top's timing views present the insertion from each clock port to
 the block's registers as clock-tree path arcs, listed below at the smallest
-input slew of the views' tables (run R20). The die must balance its own
+input slew of the views' tables (run R24). The die must balance its own
 registers that talk to the block to that insertion.
 
 .. list-table::
@@ -170,14 +177,14 @@ registers that talk to the block to that insertion.
      - Own target
    * - ``clk``
      - SS / TT / FF
-     - 476 / 351 / 279 ps
-     - 537 / 402 / 326 ps
-     - 530 ps at SS, skew 30 ps
+     - 482 / 356 / 286 ps
+     - 550 / 410 / 331 ps
+     - 550 ps at SS, skew 30 ps
    * - ``noc_clk``
      - SS / TT / FF
-     - 221 / 163 / 128 ps
-     - 254 / 186 / 151 ps
-     - 530 ps at SS, skew 30 ps
+     - 214 / 157 / 125 ps
+     - 246 / 181 / 146 ps
+     - 550 ps at SS, skew 30 ps
 
 The targets and their derivation are in the Kiskadee-PSB Specification,
 Top clock trees.
@@ -207,10 +214,10 @@ outline (16 VDD, 16 VSS), and each feeds every M9 strap of its net under its
 pad (signoff/kiskadee_psb.bumps.toml, generated from the floorplan).
 
 The specification allows 3% of static drop per rail at 1.25 times the
-power-virus power, which is 2.4% at the virus power. In run R14 the slice
-and the top together drop 1.751% on VDD and 1.980% on VSS at the virus
-power, that is 2.19% and 2.48% at 1.25 times it. The die's grid above the
-bumps may therefore add no more than 0.52% on VSS and 0.81% on VDD at 1.25
+power-virus power, which is 2.4% at the virus power. In run R24 the slice
+and the top together drop 1.780% on VDD and 2.065% on VSS at the virus
+power, that is 2.225% and 2.581% at 1.25 times it. The die's grid above the
+bumps may therefore add no more than 0.41% on VSS and 0.77% on VDD at 1.25
 times the virus power. These figures rest on the derived macro power views
 and are estimates.
 
