@@ -8,7 +8,25 @@ R23 Top repair trials
 These trials were run stage by stage in scratch folders, each from a saved
 database of the R21 build (commit ddc81de), with 4 threads each and the
 scripts as noted. The trials E2 to E7 are named in the order in which they
-were made; E1 is the slew sizing alone on R21's global routes. None of them is a sign-off run. The closing run (R24)
+were made; E1 is the slew sizing alone on R21's global routes.
+
+The scripts of each trial, as later committed:
+
+=====  =====================================================================
+trial  scripts
+=====  =====================================================================
+E1     route stage of commit c88e243
+E2     commit 540ad03, hold margin 5 ps in a scratch copy of the settings
+E3     commit 540ad03, the first placement keeping none of its repair
+E4     commit c88e243, with the hold option on the global routes as well
+E5     E4's scripts and a skew reserve of 12 ps in a scratch copy
+E6     commit c88e243 (the hold option behind the tree only, commit 9197ec5)
+E7     commit 2fbe28f
+=====  =====================================================================
+
+E2 to E7 started from R21's placement (``9_dplace``), E1 from its global
+routes, E3 from its scan swap stage, and E5 and E6 from the tree or global
+routes of E4. None of them is a sign-off run. The closing run (R24)
 rebuilds everything from the committed scripts that came out of them.
 
 1 Slew of the scan enable tree

@@ -99,7 +99,28 @@ its figures were not used.
 
 The slice's picture of this run equals r12_slice_routed.png byte for byte.
 
-5 What changed since run R21
+5 Attempts before this run
+--------------------------
+
+Four starts of the same command were stopped or failed before this run,
+each in a fresh clone with an empty build folder. The first, at commit
+c3bc779, was stopped during the slice's sign-off, because trial E7 of run
+R23 had just shown a better skew with a change to the clock balance. The
+second, at commit 2fbe28f, which holds that change, and the third, at
+c6159cb, were stopped within their first minute: the second so that the
+run would include the corrected derivation of the latency target and the
+record of E7, the third so that the release bars could be applied in the
+same run. The fourth, at c6159cb with ``SIGNOFF_FLAGS="-j 8 --record
+--release"``, ended at the slice's sign-off after 93 s:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The figures are therefore recorded here, and the release bars were applied
+in runs of their own (run R25).
+
+6 What changed since run R21
 ----------------------------
 
 The trials of run R23 led to three changes in the top's scripts: the route
