@@ -19,6 +19,7 @@ include flow/backend.mk
 include flow/checks_final.mk
 include flow/ir.mk
 include flow/handoff.mk
+include flow/eco_top.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk
