@@ -41,3 +41,111 @@ eco-bench: eco-sources $(ECO_BUILD)/bench/runs.txt
 $(ECO_BUILD)/bench/runs.txt: $(ECO_DESIGN)
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))" > $@
+
+# ----------------------------------------------------------------------------
+# Resynthesized top
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized as release 1.0's was, against the routed
+# slice's slow view. This netlist is what equivalence compares the ECO
+# layout with. The layout itself is not rebuilt from it.
+ECO_TOP_DIR := $(BUILD)/kiskadee_psb_eco
+ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+
+$(ECO_TOP_DIR)/synth.stamp: $(ECO_SRC)/done FORCE
+	@mkdir -p $(ECO_TOP_DIR)
+	@$(STAMP) $@ $(ECO_TOP_RTL) $(SYNTH_SCRIPT) constraints/kiskadee_psb.func.sdc $(SLICE_DIR)/psb_slice_SS.lib
+
+$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.stamp $(SLICE_DIR)/psb_slice_SS.lib
+	$(call synthesize,kiskadee_psb,$(ECO_TOP_DIR)/synth,$@,constraints/kiskadee_psb.func.sdc,,views=$(SLICE_DIR)/psb_slice_SS.lib,--blackbox psb_slice,$(ECO_TOP_RTL))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_TOP_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+ECO_STAGE_TOOLS = flow/eco_place.tcl flow/kiskadee_psb_eco.cfg.tcl flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON)
+
+# $(call eco_step,NAME,SCRIPT,SDC,MORE VARIABLES)
+define eco_step
+	@echo "layout: kiskadee_psb_eco $(1)"
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@start=$$(date +%s); \
+	LEVEL=kiskadee_psb LEVEL_DIR=$(ECO_TOP_DIR) BUILD_ROOT=$(BUILD) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(3) $(4) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(2) \
+	    > $(ECO_TOP_DIR)/logs/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(ECO_TOP_DIR)/logs/$(1).log; echo "layout: kiskadee_psb_eco $(1) failed"; exit 1; }; \
+	echo "layout: kiskadee_psb_eco $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Registers and cones of the patch
+$(ECO_TOP_DIR)/patch.tcl: $(ECO_TOP_DIR)/synth.v flow/eco_patch.py flow/kiskadee_psb_eco.cfg.tcl
+	$(PYTHON) flow/eco_patch.py --netlist $< \
+	    $(foreach pattern,$(shell sed -n 's/^set eco_registers *{\(.*\)}.*/\1/p' flow/kiskadee_psb_eco.cfg.tcl),--register '$(pattern)') \
+	    --out $@
+
+# Functional change on the release's routed database
+$(ECO_TOP_DIR)/12_eco_top.stamp: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/patch.tcl FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(ECO_TOP_DIR)/patch.tcl $(TOP_SDC) $(TOP_VIEWS) \
+	    flow/eco_top.tcl $(ECO_STAGE_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_TOP_DIR)/12_eco_top.odb: $(ECO_TOP_DIR)/12_eco_top.stamp
+	$(call eco_step,12_eco_top,flow/eco_top.tcl,$(TOP_SDC),ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_SPEF=$(TOP_DIR)/final.spef ECO_PATCH=$(ECO_TOP_DIR)/patch.tcl)
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_DIR)/12_eco_top.odb
+
+$(ECO_TOP_DIR)/12_eco_top.spef: $(ECO_TOP_DIR)/12_eco_top.odb
+
+# Hold ends of each mode on the changed layout
+$(ECO_TOP_DIR)/reports/eco_hold_%.txt: $(ECO_TOP_DIR)/12_eco_top.odb $(ECO_TOP_DIR)/12_eco_top.spef \
+        constraints/kiskadee_psb.%.sdc flow/eco_hold_ends.tcl
+	$(call eco_step,eco_hold_ends_$*,flow/eco_hold_ends.tcl,constraints/kiskadee_psb.$*.sdc,ECO_HOLD_DB=$(ECO_TOP_DIR)/12_eco_top.odb ECO_HOLD_SPEF=$(ECO_TOP_DIR)/12_eco_top.spef ECO_HOLD_LIST=$@)
+	@grep "^hold ends" $(ECO_TOP_DIR)/logs/eco_hold_ends_$*.log
+
+ECO_HOLD_LISTS = $(ECO_TOP_DIR)/reports/eco_hold_func.txt $(ECO_TOP_DIR)/reports/eco_hold_shift.txt
+
+# Delay cells on those ends, saved under the fill stage's name
+$(ECO_TOP_DIR)/13_fill_top.odb: $(ECO_HOLD_LISTS) flow/eco_hold.tcl $(ECO_STAGE_TOOLS)
+	$(call eco_step,12_eco_hold,flow/eco_hold.tcl,$(TOP_SDC),ECO_HOLD_DB=$(ECO_TOP_DIR)/12_eco_top.odb ECO_HOLD_SPEF=$(ECO_TOP_DIR)/12_eco_top.spef ECO_HOLD_LISTS="$(ECO_HOLD_LISTS)")
+
+# The top's own final stage, on the ECO's folder
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/13_fill_top.odb flow/final_top.tcl
+	$(call eco_step,final,flow/final_top.tcl,$(TOP_SDC),)
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb
+
+eco-top: $(ECO_TOP_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Chain record, GDS and picture
+# ----------------------------------------------------------------------------
+
+eco_setting = $(shell sed -n 's/^set $(1) *{*\([^}]*\)}*.*/\1/p' flow/kiskadee_psb_eco.cfg.tcl)
+
+$(ECO_TOP_DIR)/chains.json: $(TOP_DIR)/chains.json $(ECO_TOP_DIR)/patch.tcl flow/eco_chains.py flow/kiskadee_psb_eco.cfg.tcl
+	$(PYTHON) flow/eco_chains.py --chains $< --chain $(call eco_setting,eco_chain_index) \
+	    --after '$(call eco_setting,eco_chain_after)' --before '$(call eco_setting,eco_chain_before)' \
+	    --patch $(ECO_TOP_DIR)/patch.tcl --out $@
+	cp $(TOP_DIR)/scan_ports.tsv $(ECO_TOP_DIR)/scan_ports.tsv
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_TOP_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --settings flow/kiskadee_psb.cfg.tcl --block $(SLICE_ABSTRACT) $(SLICE_DIR)/final.gds \
+	    --out $@ > $(ECO_TOP_DIR)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -n 3 $(ECO_TOP_DIR)/logs/gds.log
+
+$(ECO_TOP_DIR)/reports/final.png: $(ECO_TOP_DIR)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(ECO_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD) \
+	LAYOUT_DEF=$(ECO_TOP_DIR)/final.def PICTURE=$@ \
+	$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl \
+	    > $(ECO_TOP_DIR)/logs/final_picture.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(ECO_TOP_DIR)/logs/final_picture.log; exit 1; }
+
+.PHONY: gds-eco
+eco-top: $(ECO_TOP_DIR)/chains.json $(ECO_TOP_DIR)/reports/final.png
+gds-eco: $(ECO_TOP_DIR)/final.gds
