@@ -371,9 +371,13 @@ on the final netlists and layouts of both levels, and every one passed.
        for the minimum length, which does not cover the fall reaching
        register data inputs between edges.
      - minor
-     - Section 16 argues the false paths from the pins reaching only
-       synchronizer chains, and the constraints name the same reason.
-     - Sign-off's crossings check on the placed top
+     - Section 16 argues from the pins reaching only synchronizer chains,
+       and the constraints name the same reason. The constraints bound
+       every path from either pin to one core period, data path only, and
+       remove only their hold check. A full false path matched no path and
+       left both pins unconstrained (run R20).
+     - Sign-off's crossings check on the placed top. The constrained and
+       exceptions checks pass with the bound (runs R21 and R24).
    * - S7.7
      - After ``noc_rst_n`` rises the core domain can leave reset up to
        1.8 ns before the NoC side, which section 3.4 did not state, and it

@@ -151,9 +151,12 @@ must deliver each port's clock edge at that arrival (section 4).
      - 4 fF
 
 In ``shift`` every port has 4.0 ns of input and output delay on ``scan_clk``
-(10 ns), with a minimum of 1.0 ns. The reset pins have no budget. Their fall
-is asynchronous and their rise is taken through synchronizers
-(Kiskadee-PSB Specification, Resets).
+(10 ns), with a minimum of 1.0 ns. In ``func`` the reset pins have no input
+delay. Every path from either pin inside the block is bounded to 1.0 ns,
+data path only, and has no hold check, because the pins are not clocked and
+reach only synchronizer chains (Kiskadee-PSB Specification, Resets and
+Timing budgets). In functional use the die therefore needs no timing
+relation between a reset pin and a clock.
 
 4 Clocks
 ========
