@@ -12,7 +12,7 @@ corner unless a record says otherwise.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
 run    what                           commit     stage     WNS ps    TNS ps    hold ps        GR overflow    DRC                area um2
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
-R01    slice size, LANES 8 and 4      0f026cf    synth     +9.0      0         n/a            n/a            n/a                4,285.8 cells
+R01    slice size, LANES 8 and 4      0f026cf    synth     +9.0      0         n/a            n/a            n/a                4,285.8 synth
 R02    slice placement                8a33820    dplace    +61.6     0         -10.7 ideal    n/a            n/a                8,173.5 core
 R03    slice clock tree               396a5bf    cts       +34.5     0         +10.0 FF       n/a            n/a                8,173.5 core
 R04    slice detailed route           396a5bf    route     +25.4     0         +8.8 FF        0              1,783 to 0         8,173.5 core
