@@ -152,3 +152,22 @@ final-case-final_clock_no_tree:
 
 final-case-final_clock_skew_tight:
 	$(call clock_report,psb_slice,final,constraints/psb_slice.func.sdc,$(FINAL_CASE_DIR)/skew_tight/reports/clock.txt,tests/cases/final_clock_skew_tight/limits.tcl)
+
+# ----------------------------------------------------------------------------
+# Worst paths listing
+# ----------------------------------------------------------------------------
+
+# A path report cut short inside a path must stop the listing.
+.PHONY: worst-paths-case
+worst-paths-case:
+	@mkdir -p $(FINAL_CASE_DIR)
+	@if $(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_truncated \
+	        > $(FINAL_CASE_DIR)/worst_paths_truncated.log 2>&1; then \
+	    echo "worst_paths_truncated: the listing passed a truncated report"; exit 1; \
+	elif ! grep -qE -f tests/cases/worst_paths_truncated/expect $(FINAL_CASE_DIR)/worst_paths_truncated.log; then \
+	    tail -n 20 $(FINAL_CASE_DIR)/worst_paths_truncated.log; \
+	    echo "worst_paths_truncated: failed, but not on the expected line"; exit 1; \
+	else \
+	    echo "worst_paths_truncated: failed as it must:"; \
+	    sed 's/^/    /' $(FINAL_CASE_DIR)/worst_paths_truncated.log; \
+	fi
