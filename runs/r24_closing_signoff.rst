@@ -130,3 +130,149 @@ margin, and the clock balance reads the slices' insertion at their pins'
 slew. With the last change the latency target was derived again (550 ps
 from 530 ps). In this run the route stage found no driver to size, since
 no routed load came within 85% of its limit.
+
+7 Worst paths
+-------------
+
+The worst paths of this run's sign-off are listed below, the slice first
+and then the top. The tables are the output of scripts/worst_paths.py, run
+on copies of the two sign-off folders of this run (report.json, and
+setup.rpt at SS and hold.rpt at FF of each mode). Each path is the worst of
+its report, and the script stops unless its slack equals the figure that
+report.json gives for that mode and corner, as it does for all eight paths.
+A clock arrival is counted from the clock edge at the source. A stage's
+delay includes the wire that leads to it. In the top, a slice's timing view
+stands for its flip-flops, so a path into a slice ends at the slice's pins.
+
+Mode ``func`` of ``psb_slice``, the worst of the 5 paths of the SS setup
+report and of the 5 paths of the FF hold report:
+
+==============  =================================================================================================
+                setup, SS
+==============  =================================================================================================
+start           ``u_datapath.operand_addend[224]$_DFF_P_``, flip-flop on ``clk``
+end             ``u_datapath.g_lane[7].u_lane.g_single.u_adder.align_smaller[0]$_DFF_P_/D``, flip-flop on ``clk``
+path group      ``clk``
+slack           +35.0 ps
+launch clock    241.3 ps at ``u_datapath.operand_addend[224]$_DFF_P_/CLK``
+capture clock   206.6 ps at ``u_datapath.g_lane[7].u_lane.g_single.u_adder.align_smaller[0]$_DFF_P_/CLK``
+stage 1         74.7 ps, ``u_datapath.operand_addend[224]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+stage 2         67.4 ps, ``_23634_/Y`` (AO332x1_ASAP7_75t_R)
+stage 3         46.2 ps, ``_17221_/Y`` (OA211x2_ASAP7_75t_L)
+==============  =================================================================================================
+
+==============  ===================================================
+                hold, FF
+==============  ===================================================
+start           ``fill_data[23]``, input port on ``clk``
+end             ``fill_data_q[23]$_DFF_P_/D``, flip-flop on ``clk``
+path group      ``clk``
+slack           +10.8 ps
+launch clock    input port, external delay 0.0 ps
+capture clock   147.7 ps at ``fill_data_q[23]$_DFF_P_/CLK``
+stage 1         16.4 ps, ``hold2078/Y`` (BUFx4_ASAP7_75t_R)
+stage 2         11.8 ps, ``hold2076/Y`` (BUFx2_ASAP7_75t_R)
+stage 3         11.7 ps, ``hold2077/Y`` (BUFx2_ASAP7_75t_R)
+==============  ===================================================
+
+Mode ``shift`` of ``psb_slice``, the worst of the 5 paths of the SS setup
+report and of the 5 paths of the FF hold report:
+
+==============  ===========================================================
+                setup, SS
+==============  ===========================================================
+start           ``mbist_start``, input port on ``scan_clk``
+end             ``u_bist.row[2]$_SDFFE_PP0P_/D``, flip-flop on ``scan_clk``
+path group      ``scan_clk``
+slack           +4633.8 ps
+launch clock    input port, external delay 5000.0 ps
+capture clock   211.8 ps at ``u_bist.row[2]$_SDFFE_PP0P_/CLK``
+stage 1         58.2 ps, ``_17085_/Y`` (OA331x1_ASAP7_75t_SL)
+stage 2         53.7 ps, ``_17088_/Y`` (AND4x2_ASAP7_75t_SL)
+stage 3         48.8 ps, ``_17101_/Y`` (AO332x1_ASAP7_75t_L)
+==============  ===========================================================
+
+==============  ========================================================
+                hold, FF
+==============  ========================================================
+start           ``fill_data[23]``, input port on ``scan_clk``
+end             ``fill_data_q[23]$_DFF_P_/D``, flip-flop on ``scan_clk``
+path group      ``scan_clk``
+slack           +10.8 ps
+launch clock    input port, external delay 0.0 ps
+capture clock   147.7 ps at ``fill_data_q[23]$_DFF_P_/CLK``
+stage 1         16.4 ps, ``hold2078/Y`` (BUFx4_ASAP7_75t_R)
+stage 2         11.8 ps, ``hold2076/Y`` (BUFx2_ASAP7_75t_R)
+stage 3         11.7 ps, ``hold2077/Y`` (BUFx2_ASAP7_75t_R)
+==============  ========================================================
+
+Mode ``func`` of ``kiskadee_psb``, the worst of the 15 paths of the SS setup
+report and of the 10 paths of the FF hold report:
+
+==============  ===========================================================================
+                setup, SS
+==============  ===========================================================================
+start           ``u_fill_fifo.core_flit_data[20]$_DFF_P_``, flip-flop on ``clk``
+end             ``u_slot_manager.tail[8]$_DFF_P_/D``, flip-flop on ``clk``
+path group      ``clk``
+slack           +82.1 ps
+launch clock    573.3 ps at ``u_fill_fifo.core_flit_data[20]$_DFF_P_/CLK``
+capture clock   490.0 ps at ``u_slot_manager.tail[8]$_DFF_P_/CLK``
+stage 1         73.0 ps, ``u_fill_fifo.core_flit_data[20]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+stage 2         54.1 ps, ``_33363_/Y`` (OR4x2_ASAP7_75t_SL)
+stage 3         48.0 ps, ``_35010_/CON`` (FAx1_ASAP7_75t_R)
+==============  ===========================================================================
+
+==============  ============================================================================
+                hold, FF
+==============  ============================================================================
+start           ``u_spine.g_row[2].skid_data[251]$_DFF_P_``, flip-flop on ``clk``
+end             ``u_spine.far_data[91]$_DFF_P_/SI``, flip-flop on ``clk``
+path group      ``clk``
+slack           +4.0 ps
+launch clock    276.5 ps at ``u_spine.g_row[2].skid_data[251]$_DFF_P_/CLK``
+capture clock   331.7 ps at ``u_spine.far_data[91]$_DFF_P_/CLK``
+stage 1         30.9 ps, ``u_spine.g_row[2].skid_data[251]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+stage 2         22.0 ps, ``rebuffer23447/Y`` (BUFx4_ASAP7_75t_R)
+==============  ============================================================================
+
+Mode ``shift`` of ``kiskadee_psb``, the worst of the 9 paths of the SS setup
+report and of the 9 paths of the FF hold report:
+
+==============  ==================================================
+                setup, SS
+==============  ==================================================
+start           ``scan_in[13]``, input port on ``scan_clk``
+end             ``u_slice3/scan_in[1]``, flip-flop on ``scan_clk``
+path group      ``scan_clk``
+slack           +4371.7 ps
+launch clock    input port, external delay 4000.0 ps
+capture clock   373.8 ps at ``u_slice3/clk``
+stage 1         78.0 ps, ``rebuffer37433/Y`` (BUFx2_ASAP7_75t_R)
+stage 2         73.1 ps, ``rebuffer37427/Y`` (BUFx2_ASAP7_75t_R)
+stage 3         70.9 ps, ``rebuffer37428/Y`` (BUFx2_ASAP7_75t_R)
+==============  ==================================================
+
+==============  ============================================================================
+                hold, FF
+==============  ============================================================================
+start           ``u_spine.g_row[2].skid_data[251]$_DFF_P_``, flip-flop on ``scan_clk``
+end             ``u_spine.far_data[91]$_DFF_P_/SI``, flip-flop on ``scan_clk``
+path group      ``scan_clk``
+slack           +4.0 ps
+launch clock    337.7 ps at ``u_spine.g_row[2].skid_data[251]$_DFF_P_/CLK``
+capture clock   401.1 ps at ``u_spine.far_data[91]$_DFF_P_/CLK``
+stage 1         30.9 ps, ``u_spine.g_row[2].skid_data[251]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+stage 2         22.0 ps, ``rebuffer23447/Y`` (BUFx4_ASAP7_75t_R)
+==============  ============================================================================
+
+In the top's worst setup path the launch clock reaches its flip-flop
+through the fill FIFO's head gate 83.3 ps after the capture clock reaches
+the endpoint, so skew costs the path 83.3 ps. The worst hold path of the
+top, the same in both modes, ends on the scan input of a spine register,
+which ``func`` keeps timed under its case analysis. The script was seen to
+stop on a report cut inside a path (``make worst-paths-case``):
+
+.. code-block:: text
+
+   worst_paths: FAIL tests/cases/worst_paths_truncated/timing/func/SS/setup.rpt: the path at line 1 ends before its slack line
