@@ -31,7 +31,8 @@ each finding's covering run, its result and the run record that holds it.
 A finding is closed when its covering run passes. The closing run R24 ran
 every testbench run, sign-off check and own check named in the table again
 on the final netlists and layouts of both levels, and every one passed.
-``make model`` is not part of that run, and its last pass is run R20's.
+``make model`` is not part of that run, and its last pass is run R27's, on
+the release 1.0 files.
 
 .. list-table::
    :header-rows: 1
