@@ -149,3 +149,37 @@ $(ECO_TOP_DIR)/reports/final.png: $(ECO_TOP_DIR)/final.odb scripts/layout_pictur
 .PHONY: gds-eco
 eco-top: $(ECO_TOP_DIR)/chains.json $(ECO_TOP_DIR)/reports/final.png
 gds-eco: $(ECO_TOP_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+# The project's own checks, on the ECO's final netlist, chain record,
+# parasitics and sign-off report, with the patched RTL where a check reads
+# RTL. The release's checks of the checks themselves (the failing cases)
+# are not repeated, since the scripts are the same.
+ECO_CHECK_WORDS = CHECK_DIR=$(BUILD)/checks-eco \
+                  SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/final.v SCAN_TOP_CHAINS=$(ECO_TOP_DIR)/chains.json \
+                  SCAN_TOP_SLICE_NETLIST=$(SLICE_DIR)/final.v \
+                  XCHECK_TOP_NETLIST=$(ECO_TOP_DIR)/final.v XCHECK_TOP_SLICE_NETLIST=$(SLICE_DIR)/final.v \
+                  CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
+                  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef \
+                  FINAL_TOP_DIR=$(ECO_TOP_DIR) \
+                  TOP_IR_REPORT=$(BUILD)/signoff/kiskadee_psb_eco/report.json
+ECO_OWN_CHECKS  = scan-sim-top xcheck-top flat-timing check-final-top ir-combined-grid
+
+.PHONY: eco-own-checks signoff-eco
+eco-own-checks: eco-top
+	@failed=""; \
+	for target in $(ECO_OWN_CHECKS); do \
+	    echo "=== eco $$target"; \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_WORDS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco own checks failed:$$failed"; exit 1; fi; \
+	echo "eco own checks: all passed"
+
+# Release 1.0 is rebuilt and signed off by make signoff first; this builds
+# the ECO from that rebuild, signs it off and runs the own checks on it.
+signoff-eco: views eco-sources eco-top gds-eco
+	status=0; signoff run signoff/kiskadee_psb_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; exit $$status

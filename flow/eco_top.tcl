@@ -280,10 +280,10 @@ foreach gate $eco_patch_gates {
             continue
         }
     }
-    set output_net [new_net eco_$net]
+    set output_net [new_net $net]
     dict set new_nets [$output_net getName] 1
     dict set patch_nets $net $output_net
-    set inst [new_inst $master eco_$name $cone_x $cone_y]
+    set inst [new_inst $master $name $cone_x $cone_y]
     dict set new_cells [$inst getName] 1
     connect $inst $output $output_net
     foreach {pin leaf} $inputs {
@@ -367,7 +367,7 @@ for {set bit 8} {$bit <= 14} {incr bit} {
     set register [lindex $header_regs [expr {$bit - 8}]]
     set source [find_inst [lindex $registers [expr {$bit - 8}]]]
     set release_net [pin_net $register D]
-    set term [new_net eco_header_term_$bit]
+    set term [new_net eco_header_term_${bit}_net]
     set loaded [new_net eco_header_d_$bit]
     set inst [new_inst NOR2x1_ASAP7_75t_L eco_header_term_$bit $header_x $header_y]
     connect $inst A $not_header
