@@ -22,7 +22,7 @@ link and receives drain packets on the drain link. Both are credit links of
 
 This document specifies everything that can be observed at these ports: the
 port lists, the handshakes, the packet formats, the credit rules, the
-configuration register, the behaviour around resets and the outcome of every
+configuration registers, the behaviour around resets and the outcome of every
 case in which two requests meet on one slot or one resource. The structure
 behind it is in the Kiskadee-PSB Specification. Port timing budgets are in its
 section 16 and the minimum reset lengths in its section 3.4.
@@ -379,6 +379,8 @@ not listed is 0.
      - Field
    * - [3:0]
      - Kind, always 4 (tile)
+   * - [14:8]
+     - Source identifier, ``SOURCE_ID`` (section 6.1). Release 1.0 sends 0.
    * - [23:16]
      - Rows minus 1, which is ``tile_rows`` - 1
    * - [63:32]
@@ -386,6 +388,29 @@ not listed is 0.
 
 Drain packets leave in the order of their shrinks, and their flits are never
 interleaved.
+
+A drain packet carries the ``SOURCE_ID`` in effect at the ``clk`` edge at
+which its header is formed. That edge comes at least 11 cycles after the
+shrink is issued, later when the drain FIFO is full or the previous packet
+is still being read. A ``SOURCE_ID`` write and a shrink travel on different
+links and clocks, so their order at the ports is fixed only outside a
+window, as follows.
+
+* A packet whose tile holds rows of a fill packet whose header was sent
+  after the write's header carries the value of that write or of a later
+  one, unless a reset came between the write and the fill. The fill's header
+  is taken after the write, the shrink waits until the tile is filled, and
+  the header is formed after the shrink.
+* A write whose header is sent on the fill link at or after the cycle in
+  which the packet's header appears on ``drain_data`` is not carried by it.
+* Between these bounds the packet carries the value of any write in the
+  window, or the value in effect before it. Values are carried in write
+  order: a packet never carries an older write's value than the packet
+  before it.
+
+The count of fill credits gives no bound here. Rule C6 leaves open the cycle
+in which a credit returns, and a flit that is flushed or discarded around a
+core reset also returns its credit.
 
 4.4 Credit rules
 ----------------
@@ -529,7 +554,8 @@ the block's contents and configuration are lost in the same way, but both
 links stay consistent. The router keeps its credit count, which returns to the
 full depth once the discarded flits' credits are back, and every drain packet
 that it receives has its full length. In both cases ``TILE_SHIFT`` returns to
-7, the tile sequence number to 0 and all four pointers to 0.
+7, ``SOURCE_ID`` to 0, the tile sequence number to 0 and all four pointers to
+0.
 
 The block keeps no record of which packets or transfers survived a reset,
 so the system must restart both streams after either reset. It resends the
@@ -543,9 +569,11 @@ begin again from an empty buffer.
 6.1 Configuration register
 --------------------------
 
-The block has one configuration register. It is written by a configuration
-packet (kind 1) and cannot be read back. Writes to other addresses are
-ignored, and so are bits [31:3] of the write data.
+The block has two configuration registers, listed below. Each is written by
+a configuration packet (kind 1) and cannot be read back. Writes to other
+addresses are ignored, and so are the write-data bits above each register's
+field: bits [31:3] for ``TILE_SHIFT`` and bits [31:7] for ``SOURCE_ID``.
+``SOURCE_ID`` is added in release 1.1. Release 1.0 ignores writes to 0x01.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +589,12 @@ ignored, and so are bits [31:3] of the write data.
      - [2:0]
      - 7
      - ``tile_rows`` = 2 to the power ``TILE_SHIFT`` (1 to 128 rows)
+   * - 0x01
+     - ``SOURCE_ID``
+     - [6:0]
+     - 0
+     - Identifier of the tile among the die's 128, sent in every drain
+       header (section 4.3)
 
 A write with the current value has no effect. A write that changes the value
 is held, with every later fill packet behind it, until the buffer is empty
@@ -570,6 +604,12 @@ equal. Idle means that no issued update is still to be written back and that
 every drain packet has been handed to the drain FIFO. Transfers that wait on
 the update link do not delay it. Then ``TILE_SHIFT`` takes the new value and
 all four pointers return to 0.
+
+A ``SOURCE_ID`` write takes effect in the order of the fill stream, in the
+cycle in which the block takes its header, once every packet ahead of it
+has been taken. A fill that waits for free slots, or a held ``TILE_SHIFT``
+change, therefore delays it. It is never held for an empty buffer, and it
+holds nothing behind it.
 
 6.2 Architectural state
 -----------------------
@@ -592,6 +632,10 @@ which transfers and packets wait, and in the contents of drain packets.
      - Slot pointers with a wrap bit. ``head`` to ``filled`` - 1 are the
        slots that updates can address, ``filled`` to ``tail`` - 1 wait for
        their fill, and ``tail`` to ``free`` + 255 are free.
+   * - ``SOURCE_ID``
+     - 7
+     - 0
+     - Sent in every drain header (sections 4.3 and 6.1)
    * - tile sequence number
      - 32
      - 0
@@ -701,6 +745,22 @@ the same result either way, apart from timing.
        change follows.
    * - Configuration write with the current value
      - No effect, no wait
+   * - ``SOURCE_ID`` write against a shrink
+     - The drain packet carries the old or the new value within the window
+       of section 4.3, and order is free there
+   * - ``SOURCE_ID`` write behind a held ``TILE_SHIFT`` change
+     - Takes effect after the change, with the packets behind it. Drain
+       packets formed meanwhile carry the old value.
+   * - ``SOURCE_ID`` write against a drain packet on the link
+     - The packet keeps the value that its header was formed with
+   * - Two ``SOURCE_ID`` writes in a row
+     - Both take effect in order. A drain packet may carry either value only
+       where both lie in its window.
+   * - ``SOURCE_ID`` write against a core reset
+     - A write taken before the reset is lost, and one whose header arrives
+       before the release handshake completes is discarded (section 5.2).
+       Drain packets after the reset carry 0 until a later write takes
+       effect.
    * - Fill header against a core reset
      - A packet whose header arrives before the release handshake completes
        is discarded through its last flit, with its credits returned

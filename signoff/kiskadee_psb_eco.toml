@@ -22,27 +22,29 @@ gds   = "build/kiskadee_psb_eco/final.gds"
 [frozen]
 start  = "build/kiskadee_psb/final.def"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clock_tree"]
-reason = "clock_tree: the seven new registers are sinks of the clock leaf of the parser's state register, so that leaf gains seven loads"
+except = ["u_slot_manager.u_fill_parser.source_id*"]
+reason = "the seven new registers join the clock tree as sinks of the leaf that clocks the parser's state register; nothing else of the tree changes"
 
-# Targets of the ECO, derived before its first run: the patch adds seven
-# registers, their cone of 31 gates from the resynthesized netlist and 16
-# gates on the drain header bits, at most 54 cells, and a delay cell or two
-# on each of the hold ends under 14 ps in the flow's timing (about 150 in
-# both modes on release 1.0). No release cell moves. Setup and drop keep
-# release 1.0's sign-off figures (run R24) within the record's tolerance, 2%
-# of the period for a slack and 2% for a figure, and hold rises to 10 ps.
+# Targets of the ECO, set before its first sign-off run from the patch's
+# size and the layout trials of run R28. The patch adds seven registers, at
+# most 31 cone gates (six of which the release already had) and 16 gates on
+# the drain header bits, and one or two delay cells on each hold end under
+# 14 ps in the flow's timing, about 155 in the two modes. The router
+# rewires each touched net and about as many of their neighbours. No
+# release cell moves. Setup and drop keep release 1.0's sign-off figures
+# (run R24) within the record's tolerance, 2% of the period for a slack and
+# 2% of a figure, and hold rises to 10 ps at FF.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 450
+max    = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 1000
 
 [[goal]]
 figure = "setup_slack_ns"
