@@ -17,7 +17,7 @@ ECO_BASE = $(sort $(wildcard rtl/*/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*.s
 
 $(ECO_BUILD)/src.stamp: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@$(STAMP) $@ $(ECO_BASE) $(wildcard $(ECO_PATCHES)) flow/eco_top.mk
+	@$(STAMP) $@ $(ECO_BASE) $(wildcard $(ECO_PATCHES))
 
 $(ECO_SRC)/done: $(ECO_BUILD)/src.stamp
 	rm -rf $(ECO_SRC)
@@ -52,11 +52,11 @@ $(ECO_BUILD)/bench/runs.txt: $(ECO_DESIGN)
 ECO_TOP_DIR := $(BUILD)/kiskadee_psb_eco
 ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
-$(ECO_TOP_DIR)/synth.stamp: $(ECO_SRC)/done FORCE
+$(ECO_TOP_DIR)/synth.stamp: $(ECO_SRC)/done $(SLICE_DIR)/psb_slice_SS.lib FORCE
 	@mkdir -p $(ECO_TOP_DIR)
 	@$(STAMP) $@ $(ECO_TOP_RTL) $(SYNTH_SCRIPT) constraints/kiskadee_psb.func.sdc $(SLICE_DIR)/psb_slice_SS.lib
 
-$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.stamp $(SLICE_DIR)/psb_slice_SS.lib
+$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.stamp
 	$(call synthesize,kiskadee_psb,$(ECO_TOP_DIR)/synth,$@,constraints/kiskadee_psb.func.sdc,,views=$(SLICE_DIR)/psb_slice_SS.lib,--blackbox psb_slice,$(ECO_TOP_RTL))
 
 .PHONY: synth-eco
@@ -82,13 +82,16 @@ define eco_step
 endef
 
 # Registers and cones of the patch
-$(ECO_TOP_DIR)/patch.tcl: $(ECO_TOP_DIR)/synth.v flow/eco_patch.py flow/kiskadee_psb_eco.cfg.tcl
-	$(PYTHON) flow/eco_patch.py --netlist $< \
+$(ECO_TOP_DIR)/patch.stamp: $(ECO_TOP_DIR)/synth.v FORCE
+	@$(STAMP) $@ $(ECO_TOP_DIR)/synth.v flow/eco_patch.py flow/kiskadee_psb_eco.cfg.tcl
+
+$(ECO_TOP_DIR)/patch.tcl: $(ECO_TOP_DIR)/patch.stamp
+	$(PYTHON) flow/eco_patch.py --netlist $(ECO_TOP_DIR)/synth.v \
 	    $(foreach pattern,$(shell sed -n 's/^set eco_registers *{\(.*\)}.*/\1/p' flow/kiskadee_psb_eco.cfg.tcl),--register '$(pattern)') \
 	    --out $@
 
 # Functional change on the release's routed database
-$(ECO_TOP_DIR)/12_eco_top.stamp: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/patch.tcl FORCE
+$(ECO_TOP_DIR)/12_eco_top.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(ECO_TOP_DIR)/patch.tcl FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(ECO_TOP_DIR)/patch.tcl $(TOP_SDC) $(TOP_VIEWS) \
 	    flow/eco_top.tcl $(ECO_STAGE_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -101,19 +104,33 @@ eco-top: $(ECO_TOP_DIR)/12_eco_top.odb
 $(ECO_TOP_DIR)/12_eco_top.spef: $(ECO_TOP_DIR)/12_eco_top.odb
 
 # Hold ends of each mode on the changed layout
-$(ECO_TOP_DIR)/reports/eco_hold_%.txt: $(ECO_TOP_DIR)/12_eco_top.odb $(ECO_TOP_DIR)/12_eco_top.spef \
-        constraints/kiskadee_psb.%.sdc flow/eco_hold_ends.tcl
+$(ECO_TOP_DIR)/reports/eco_hold_%.stamp: $(ECO_TOP_DIR)/12_eco_top.odb FORCE
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@$(STAMP) $@ $(ECO_TOP_DIR)/12_eco_top.odb $(ECO_TOP_DIR)/12_eco_top.spef constraints/kiskadee_psb.$*.sdc \
+	    $(TOP_VIEWS) flow/eco_hold_ends.tcl $(ECO_STAGE_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_TOP_DIR)/reports/eco_hold_%.txt: $(ECO_TOP_DIR)/reports/eco_hold_%.stamp
 	$(call eco_step,eco_hold_ends_$*,flow/eco_hold_ends.tcl,constraints/kiskadee_psb.$*.sdc,ECO_HOLD_DB=$(ECO_TOP_DIR)/12_eco_top.odb ECO_HOLD_SPEF=$(ECO_TOP_DIR)/12_eco_top.spef ECO_HOLD_LIST=$@)
 	@grep "^hold ends" $(ECO_TOP_DIR)/logs/eco_hold_ends_$*.log
+
+.PRECIOUS: $(ECO_TOP_DIR)/reports/eco_hold_%.stamp $(ECO_TOP_DIR)/reports/eco_hold_%.txt
 
 ECO_HOLD_LISTS = $(ECO_TOP_DIR)/reports/eco_hold_func.txt $(ECO_TOP_DIR)/reports/eco_hold_shift.txt
 
 # Delay cells on those ends, saved under the fill stage's name
-$(ECO_TOP_DIR)/13_fill_top.odb: $(ECO_HOLD_LISTS) flow/eco_hold.tcl $(ECO_STAGE_TOOLS)
+$(ECO_TOP_DIR)/13_fill_top.stamp: $(ECO_HOLD_LISTS) FORCE
+	@$(STAMP) $@ $(ECO_TOP_DIR)/12_eco_top.odb $(ECO_TOP_DIR)/12_eco_top.spef $(ECO_HOLD_LISTS) $(TOP_SDC) \
+	    $(TOP_VIEWS) flow/eco_hold.tcl $(ECO_STAGE_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_TOP_DIR)/13_fill_top.odb: $(ECO_TOP_DIR)/13_fill_top.stamp
 	$(call eco_step,12_eco_hold,flow/eco_hold.tcl,$(TOP_SDC),ECO_HOLD_DB=$(ECO_TOP_DIR)/12_eco_top.odb ECO_HOLD_SPEF=$(ECO_TOP_DIR)/12_eco_top.spef ECO_HOLD_LISTS="$(ECO_HOLD_LISTS)")
 
 # The top's own final stage, on the ECO's folder
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/13_fill_top.odb flow/final_top.tcl
+$(ECO_TOP_DIR)/final.stamp: $(ECO_TOP_DIR)/13_fill_top.odb FORCE
+	@$(STAMP) $@ $(ECO_TOP_DIR)/13_fill_top.odb $(TOP_SDC) $(TOP_VIEWS) flow/final_top.tcl \
+	    flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.stamp
 	$(call eco_step,final,flow/final_top.tcl,$(TOP_SDC),)
 
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb
@@ -126,13 +143,21 @@ eco-top: $(ECO_TOP_DIR)/final.odb
 
 eco_setting = $(shell sed -n 's/^set $(1) *{*\([^}]*\)}*.*/\1/p' flow/kiskadee_psb_eco.cfg.tcl)
 
-$(ECO_TOP_DIR)/chains.json: $(TOP_DIR)/chains.json $(ECO_TOP_DIR)/patch.tcl flow/eco_chains.py flow/kiskadee_psb_eco.cfg.tcl
-	$(PYTHON) flow/eco_chains.py --chains $< --chain $(call eco_setting,eco_chain_index) \
+$(ECO_TOP_DIR)/chains.stamp: $(ECO_TOP_DIR)/patch.tcl FORCE
+	@$(STAMP) $@ $(TOP_DIR)/chains.json $(TOP_DIR)/scan_ports.tsv $(ECO_TOP_DIR)/patch.tcl flow/eco_chains.py \
+	    flow/kiskadee_psb_eco.cfg.tcl
+
+$(ECO_TOP_DIR)/chains.json: $(ECO_TOP_DIR)/chains.stamp
+	$(PYTHON) flow/eco_chains.py --chains $(TOP_DIR)/chains.json --chain $(call eco_setting,eco_chain_index) \
 	    --after '$(call eco_setting,eco_chain_after)' --before '$(call eco_setting,eco_chain_before)' \
 	    --patch $(ECO_TOP_DIR)/patch.tcl --out $@
 	cp $(TOP_DIR)/scan_ports.tsv $(ECO_TOP_DIR)/scan_ports.tsv
 
-$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
+$(ECO_TOP_DIR)/final_gds.stamp: $(ECO_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds FORCE
+	@$(STAMP) $@ $(ECO_TOP_DIR)/final.def $(SLICE_ABSTRACT) $(SLICE_DIR)/final.gds flow/gds.py flow/settings.py \
+	    flow/kiskadee_psb.cfg.tcl -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final_gds.stamp
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_TOP_DIR)/final.def --platform $(PLATFORM_DIR) \
 	    --settings flow/kiskadee_psb.cfg.tcl --block $(SLICE_ABSTRACT) $(SLICE_DIR)/final.gds \
 	    --out $@ > $(ECO_TOP_DIR)/logs/gds.log 2>&1 \
