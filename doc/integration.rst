@@ -235,7 +235,13 @@ NoC-domain registers alone (about 596 each) and are timed on ``noc_clk`` in
 ``func``. The four flops of the reset gate chains are on no chain
 (Kiskadee-PSB Specification, Scan). A chain
 of odd length comes out inverted, because the scan flop has only an
-inverting output. Scan needs ``scan_mode`` and ``scan_en`` high and
+inverting output. In release 1.1 chain 0 takes the seven ``SOURCE_ID``
+registers behind the fill parser's state register, so it holds 1,518
+flip-flops instead of 1,511 and comes out non-inverted, where release 1.0's
+comes out inverted. Every other chain is as in release 1.0. The chain record
+of release 1.1 is ``build/kiskadee_psb_eco/chains.json``, and the project's
+shift simulation runs through all sixteen chains of each release. Scan needs
+``scan_mode`` and ``scan_en`` high and
 ``scan_clk`` running, and a functional reset of both pins after the scan
 session.
 
@@ -265,3 +271,18 @@ keep to the rules below.
   follows them.
 * The array must send the shrink of every tile filled before a configuration
   write ahead of any update to a slot filled after it.
+
+10 Releases
+===========
+
+Release 1.0 is the design that ``make signoff`` rebuilds and signs off.
+Release 1.1 adds the ``SOURCE_ID`` register and its field in every drain
+header (Kiskadee-PSB Interface, sections 4.3 and 6.1). It is a functional
+ECO on release 1.0's routed top, built by ``make signoff-eco`` from that
+rebuild, and not a metal-only change, because release 1.0 has no spare
+cells. The slices are the same in both releases, byte for byte. The ECO
+adds cells in filler sites only, moves no cell of release 1.0, and adds
+delay cells on the data side of the top's hold ends that were under 10 ps
+at FF. A die built for release 1.0 takes release 1.1's views in their
+place. At its ports release 1.1 differs only in drain header bits [14:8],
+in writes to address 0x01, and in the length and polarity of scan chain 0.
