@@ -403,3 +403,92 @@ Gray pointer crossings, fill and drain packets, a handshake in flight, the
 first transfer after each reset, the pin gates, scan shift and capture, the
 minimum lengths, and the release within a domain, whose timing at SS is left
 to the routed top.
+
+
+2 Release 1.1 change
+====================
+
+The change that adds ``SOURCE_ID`` (release 1.1) was reviewed before its RTL
+patch was written, by working concrete cases through the requirements, the
+specification and the change alone. The table gives each finding with its
+failing case, its severity, the fix now in the Kiskadee-PSB Interface or
+the ECO, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - E1
+     - The change bounded the carried value by fill credits: a write was
+       taken to be in effect once 64 + n credits had come back, n being its
+       place in the fill stream. A core reset while the write waits in the
+       fill FIFO flushes it, and its credit still returns (rule C6), so the
+       count reaches 64 + n while the write never took effect and the next
+       drain packet carries 0.
+     - serious
+     - The credit bound is dropped. The window is stated by causes seen at
+       the ports (Interface, section 4.3), and a write flushed or discarded
+       around a core reset has no effect (section 7).
+     - TESTS_E1
+   * - E2
+     - The same bound fails without a reset. Rule C4 bounds credits against
+       flits received, not taken. With a fill, a held ``TILE_SHIFT`` change
+       and a ``SOURCE_ID`` write in a row, the write's credit can return
+       while the held change keeps it in the FIFO, and a shrink accepted
+       then gets a header with the old value.
+     - serious
+     - As E1. A write behind a held ``TILE_SHIFT`` change takes effect
+       after it, and packets formed meanwhile carry the old value
+       (Interface, section 7).
+     - TESTS_E2
+   * - E3
+     - The ECO sketch listed no reset term and no inversion of the scan
+       flop's inverted output, so ``SOURCE_ID`` would survive both resets.
+     - serious as sketched
+     - The ECO copies each register's whole fan-in cone from the patched
+       RTL's synthesis, the synchronous reset and the feedback inversion
+       with it, and takes the release's own reset gate where it has one
+       (run R28).
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO layout, and its gatesim
+       runs of the patched bench, which write the register and reset both
+       pins (run RUN_FINAL)
+   * - E4
+     - Seven flops on one chain change its length by an odd number, so the
+       chain's ``scan_out`` polarity turns, which release 1.0 users would
+       not expect.
+     - minor
+     - Stated in the integration notes with the new length (1,518), and the
+       chain record of release 1.1 lists the seven flops in shift order.
+     - ``make eco-own-checks``: the shift simulation through all sixteen
+       chains of release 1.1 (run RUN_FINAL)
+   * - E5
+     - "Under 10 ps at FF" did not say whether uncertainty counts, and the
+       requirements also ask for hold at SS.
+     - minor
+     - The goal is sign-off's hold slack, uncertainty included, of at least
+       10 ps at FF in both modes. SS and TT are judged by sign-off as well.
+     - ECO sign-off, goal ``hold_slack_ns`` and the slack check at every
+       corner (run RUN_FINAL)
+   * - E6
+     - The change listed no updates to the documents that it makes false
+       (Interface sections 4.3, 6.1, 6.2 and 7, Specification sections 8,
+       10 and 12) and none of the sign-off and hand-off work.
+     - minor
+     - Those sections, the integration notes and this table are updated.
+       The ECO has its own sign-off configuration, patches in eco/ and a
+       hand-off folder of its own.
+     - ECO sign-off and ``signoff run --release`` on it (run RUN_RELEASE)
+
+The review also named points that two engineers could read apart: which
+link start the credit count runs from, whether discarded flits count, which
+values a window admits when several writes overlap it, how an event at the
+same edge counts, the lane count behind the 11-cycle figure, and which chain
+takes the flops. The first two left with the credit bound. The Interface
+now admits any value written within the window, in write order, counts the
+bounds as "at or after", and gives the figure for both lane counts, and the
+specification names chain 0.
