@@ -5,6 +5,12 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN ?= unrecorded
 
+SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice
+TOP_SIGNOFF_DIR   := $(BUILD)/signoff/kiskadee_psb
+
+HANDOFF_MODES    := func shift
+HANDOFF_CASE_DIR := $(BUILD)/checks/handoff_cases
+
 # ----------------------------------------------------------------------------
 # Top abstract and timing views
 # ----------------------------------------------------------------------------
@@ -35,30 +41,184 @@ $(TOP_DIR)/kiskadee_psb.lef: $(TOP_DIR)/views_abstract.stamp
 views-top: $(TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/kiskadee_psb_$(corner).lib)
 
 # ----------------------------------------------------------------------------
+# Sign-off record of each level
+# ----------------------------------------------------------------------------
+
+# The hand-off holds only a level whose sign-off passed on the very DEF that
+# is handed off, and takes the parasitics that sign-off extracted from it.
+$(SLICE_DIR)/handoff/signoff.tsv: $(SLICE_SIGNOFF_DIR)/report.json $(SLICE_DIR)/final.def scripts/handoff_signoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(SLICE_DIR)/final.def --out $@
+
+$(TOP_DIR)/handoff/signoff.tsv: $(TOP_SIGNOFF_DIR)/report.json $(TOP_DIR)/final.def scripts/handoff_signoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(TOP_DIR)/final.def --out $@
+
+# ----------------------------------------------------------------------------
+# Sequential views for the hand-off's timing
+# ----------------------------------------------------------------------------
+
+# The kit's clock gates pass an edge only under a condition on ENA and SE,
+# and the timer passes none while SE is held 1, which leaves the registers
+# behind each gate untimed in shift. The timing sessions below read copies of
+# the sequential views with that condition taken off the gates' clock arcs.
+GATE_LIB_DIR  := $(BUILD)/views/sequential
+GATE_LIB_KIT  := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(VIEW_CORNERS),$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_LIBS     := $(patsubst $(KIT_LIB)/%,$(GATE_LIB_DIR)/%,$(GATE_LIB_KIT))
+
+$(GATE_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	@awk '/\{/ { kind = "" } /^ *timing_type :/ { kind = $$3 } \
+	    !(kind ~ /^combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/)' $< > $@.tmp
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
+	if [ $$removed -eq 0 ]; then echo "$@: no clock gate condition found"; rm -f $@.tmp; exit 1; fi; \
+	echo "$(@F): $$removed clock gate conditions taken off"
+	@mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Constraints for the hand-off
+# ----------------------------------------------------------------------------
+
+# Each level's constraints for each mode and corner, read as sign-off reads
+# them and written out with every port reference resolved to a number, so
+# that nothing outside the file is sourced.
+# $(call handoff_sdc_rules,LEVEL,LEVEL_DIR,SIGNOFF_DIR,EXTRA_INPUTS)
+define handoff_sdc_rules
+$(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) flow/handoff_sdc.tcl \
+        flow/common.tcl flow/corners.tcl $(4) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
+	@mode=$$(word 1,$$(subst ., ,$$*)); corner=$$(word 2,$$(subst ., ,$$*)); \
+	echo "handoff sdc: $(1) $$$$mode $$$$corner"; \
+	LEVEL=$(1) LEVEL_DIR=$(2) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1).$$$$mode.sdc \
+	MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/SS.spef GATE_LIB_DIR=$(GATE_LIB_DIR) \
+	OUT=$$@ \
+	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
+	    > $(2)/handoff/write.$$*.log 2>&1 \
+	    || { rm -f $$@; tail -n 20 $(2)/handoff/write.$$*.log; exit 1; }
+endef
+
+$(eval $(call handoff_sdc_rules,psb_slice,$(SLICE_DIR),$(SLICE_SIGNOFF_DIR),))
+$(eval $(call handoff_sdc_rules,kiskadee_psb,$(TOP_DIR),$(TOP_SIGNOFF_DIR),$(TOP_VIEWS)))
+
+SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),psb_slice.$(mode).$(corner).sdc))
+TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner).sdc))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(addprefix $(SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(TOP_DIR)/handoff/,$(TOP_SDCS))
+
+# ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
 
 # Each file lists as the folder's name, then the build file that it copies
 SLICE_HANDOFF = psb_slice.lef:$(SLICE_ABSTRACT) \
                 $(foreach corner,$(VIEW_CORNERS),psb_slice_$(corner).lib:$(SLICE_DIR)/psb_slice_$(corner).lib) \
-                psb_slice.v:$(SLICE_DIR)/final.v psb_slice.spef:$(SLICE_DIR)/final.spef \
+                psb_slice.v:$(SLICE_DIR)/final.v psb_slice.spef:$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
                 psb_slice.odb:$(SLICE_DIR)/final.odb psb_slice.def:$(SLICE_DIR)/final.def \
                 psb_slice.gds:$(SLICE_DIR)/final.gds \
-                psb_slice.func.sdc:constraints/psb_slice.func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc
+                psb_slice.func.sdc:constraints/psb_slice.func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
+                $(foreach file,$(SLICE_SDCS),$(file):$(SLICE_DIR)/handoff/$(file))
 
 TOP_HANDOFF   = kiskadee_psb.lef:$(TOP_DIR)/kiskadee_psb.lef \
                 $(foreach corner,$(VIEW_CORNERS),kiskadee_psb_$(corner).lib:$(TOP_DIR)/kiskadee_psb_$(corner).lib) \
-                kiskadee_psb.v:$(TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_DIR)/final.spef \
+                kiskadee_psb.v:$(TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
                 kiskadee_psb.odb:$(TOP_DIR)/final.odb kiskadee_psb.def:$(TOP_DIR)/final.def \
                 kiskadee_psb.gds:$(TOP_DIR)/final.gds \
                 kiskadee_psb.func.sdc:constraints/kiskadee_psb.func.sdc \
-                kiskadee_psb.shift.sdc:constraints/kiskadee_psb.shift.sdc
+                kiskadee_psb.shift.sdc:constraints/kiskadee_psb.shift.sdc \
+                $(foreach file,$(TOP_SDCS),$(file):$(TOP_DIR)/handoff/$(file))
+
+# Check reports that join the folder once the checks have passed
+SLICE_REPORTS = sdc_check.txt:$(SLICE_DIR)/handoff/sdc_check.txt
+TOP_REPORTS   = sdc_check.txt:$(TOP_DIR)/handoff/sdc_check.txt
 
 .PHONY: handoff
-handoff: final-slice gds-slice views-slice final-top gds-top views-top
+handoff: final-slice gds-slice views-slice final-top gds-top views-top handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/psb_slice $(HANDOFF_DIR)/kiskadee_psb
 	@for item in $(SLICE_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
 	@for item in $(TOP_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/kiskadee_psb/$${item%%:*} || exit 1; done
+	$(MAKE) --no-print-directory handoff-sdc-check handoff-cases
+	@for item in $(SLICE_REPORTS); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
+	@for item in $(TOP_REPORTS); do cp $${item#*:} $(HANDOFF_DIR)/kiskadee_psb/$${item%%:*} || exit 1; done
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
-	    --slice $(SLICE_HANDOFF) --top $(TOP_HANDOFF)
+	    --slice $(SLICE_HANDOFF) $(SLICE_REPORTS) --top $(TOP_HANDOFF) $(TOP_REPORTS)
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints against sign-off
+# ----------------------------------------------------------------------------
+
+# Each written SDC alone, in a fresh session with the hand-off's netlist,
+# parasitics and views, must give sign-off's worst setup and hold slack of
+# its level, mode and corner within 1 ps. Every check runs, and the target
+# fails if any of them misses.
+# $(call sdc_check,LEVEL,BUILD_DIR,MODE,CORNER,SDC,REPORT,LOG)
+define sdc_check
+	LEVEL=$(1) LEVEL_DIR=$(HANDOFF_DIR)/$(1) BUILD_ROOT=$(HANDOFF_DIR) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(5) \
+	MODE=$(3) CORNER=$(4) GATE_LIB_DIR=$(GATE_LIB_DIR) REPORT=$(6) \
+	SIGNOFF_SETUP_NS=$$(awk -v mode=$(3) -v corner=$(4) '$$1 == mode && $$2 == corner { print $$3 }' $(2)/handoff/signoff.tsv) \
+	SIGNOFF_HOLD_NS=$$(awk -v mode=$(3) -v corner=$(4) '$$1 == mode && $$2 == corner { print $$4 }' $(2)/handoff/signoff.tsv) \
+	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc_check.tcl > $(7) 2>&1
+endef
+
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),psb_slice.$(mode).$(corner))) \
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner)))
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(TOP_DIR)/handoff/signoff.tsv $(GATE_LIBS)
+	@for file in $(foreach item,$(SLICE_HANDOFF),psb_slice/$(firstword $(subst :, ,$(item)))) \
+	    $(foreach item,$(TOP_HANDOFF),kiskadee_psb/$(firstword $(subst :, ,$(item)))); do \
+	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff-sdc-check: $(HANDOFF_DIR)/$$file is missing; run make handoff"; exit 1; }; \
+	done
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%.*}; corner=$${rest#*.}; \
+	    case $$level in psb_slice) dir=$(SLICE_DIR);; *) dir=$(TOP_DIR);; esac; \
+	    rm -f $$dir/handoff/check.$$mode.$$corner.txt; \
+	    if $(call sdc_check,$$level,$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log); \
+	    then tail -n 2 $$dir/handoff/check.$$mode.$$corner.txt; \
+	    else grep -E '^sdc check:|^Error' $$dir/handoff/check.$$mode.$$corner.log | tail -n 4; failed="$$failed $$check"; fi; \
+	done; \
+	for dir in $(SLICE_DIR) $(TOP_DIR); do \
+	    { echo "# Generated by make handoff-sdc-check: each hand-off SDC against sign-off, 1 ps allowed"; \
+	      head -n 1 $$dir/handoff/check.func.SS.txt 2>/dev/null; \
+	      for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	          tail -n +2 $$dir/handoff/check.$$mode.$$corner.txt 2>/dev/null; done; done; } > $$dir/handoff/sdc_check.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-sdc-check: missed$$failed"; exit 1; fi; \
+	echo "handoff-sdc-check: all $(words $(HANDOFF_CHECKS)) SDCs give sign-off's slack within 1 ps"
+
+# ----------------------------------------------------------------------------
+# Faulty cases
+# ----------------------------------------------------------------------------
+
+# Each case edits a copy of hand-off files as its edit.json says, and the
+# check on that copy must fail on the line that its expect file names.
+HANDOFF_SDC_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_sdc_*/edit.json))))
+
+# $(call handoff_case,CASE,TARGET)
+define handoff_case
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@if [ ! -s tests/cases/$(1)/expect ]; then echo "$(1): no expect file"; exit 1; fi
+	@if $(MAKE) --no-print-directory $(2) > $(HANDOFF_CASE_DIR)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a faulty input"; exit 1; \
+	elif ! grep -qE -f tests/cases/$(1)/expect $(HANDOFF_CASE_DIR)/$(1).log; then \
+	    tail -n 20 $(HANDOFF_CASE_DIR)/$(1).log; echo "$(1): failed, but not on the expected line"; exit 1; \
+	else \
+	    echo "$(1): failed as it must:"; grep -m 3 -E -f tests/cases/$(1)/expect $(HANDOFF_CASE_DIR)/$(1).log | sed 's/^/    /'; \
+	fi
+
+endef
+
+# The SDC cases edit a slice SDC, func at SS, whose check takes a minute
+handoff-case-sdc-%:
+	$(PYTHON) scripts/handoff_case.py tests/cases/$* $(HANDOFF_DIR)/psb_slice $(HANDOFF_CASE_DIR)/$*
+	$(call sdc_check,psb_slice,$(SLICE_DIR),func,SS,$(HANDOFF_CASE_DIR)/$*/psb_slice.func.SS.sdc,$(HANDOFF_CASE_DIR)/$*/check.txt,$(HANDOFF_CASE_DIR)/$*/check.log) \
+	    || { grep -E '^sdc check:|^Error' $(HANDOFF_CASE_DIR)/$*/check.log; exit 1; }
+
+.PHONY: handoff-cases
+handoff-cases:
+	@if [ -z "$(HANDOFF_SDC_CASES)" ]; then echo "handoff-cases: cases missing"; exit 1; fi
+	$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_case,$(case),handoff-case-sdc-$(case)))
