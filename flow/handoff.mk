@@ -9,6 +9,7 @@ SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice
 TOP_SIGNOFF_DIR   := $(BUILD)/signoff/kiskadee_psb
 
 HANDOFF_MODES    := func shift
+READBACK_CORNERS := SS FF
 HANDOFF_CASE_DIR := $(BUILD)/checks/handoff_cases
 
 # ----------------------------------------------------------------------------
@@ -92,7 +93,7 @@ $(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) fl
 	LEVEL=$(1) LEVEL_DIR=$(2) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1).$$$$mode.sdc \
 	MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/SS.spef GATE_LIB_DIR=$(GATE_LIB_DIR) \
-	OUT=$$@ \
+	OUT=$$@ ARRIVALS=$(2)/handoff/arrivals.$$*.tsv \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
 	    > $(2)/handoff/write.$$*.log 2>&1 \
 	    || { rm -f $$@; tail -n 20 $(2)/handoff/write.$$*.log; exit 1; }
@@ -131,7 +132,8 @@ TOP_HANDOFF   = kiskadee_psb.lef:$(TOP_DIR)/kiskadee_psb.lef \
 
 # Check reports that join the folder once the checks have passed
 SLICE_REPORTS = sdc_check.txt:$(SLICE_DIR)/handoff/sdc_check.txt
-TOP_REPORTS   = sdc_check.txt:$(TOP_DIR)/handoff/sdc_check.txt
+TOP_REPORTS   = sdc_check.txt:$(TOP_DIR)/handoff/sdc_check.txt \
+                $(foreach corner,$(READBACK_CORNERS),view_readback_$(corner).txt:$(TOP_DIR)/handoff/view_readback_$(corner).txt)
 
 .PHONY: handoff
 handoff: final-slice gds-slice views-slice final-top gds-top views-top handoff-sdc
@@ -139,7 +141,7 @@ handoff: final-slice gds-slice views-slice final-top gds-top views-top handoff-s
 	mkdir -p $(HANDOFF_DIR)/psb_slice $(HANDOFF_DIR)/kiskadee_psb
 	@for item in $(SLICE_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
 	@for item in $(TOP_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/kiskadee_psb/$${item%%:*} || exit 1; done
-	$(MAKE) --no-print-directory handoff-sdc-check handoff-cases
+	$(MAKE) --no-print-directory handoff-sdc-check handoff-views-check handoff-cases
 	@for item in $(SLICE_REPORTS); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
 	@for item in $(TOP_REPORTS); do cp $${item#*:} $(HANDOFF_DIR)/kiskadee_psb/$${item%%:*} || exit 1; done
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
@@ -153,11 +155,11 @@ handoff: final-slice gds-slice views-slice final-top gds-top views-top handoff-s
 # parasitics and views, must give sign-off's worst setup and hold slack of
 # its level, mode and corner within 1 ps. Every check runs, and the target
 # fails if any of them misses.
-# $(call sdc_check,LEVEL,BUILD_DIR,MODE,CORNER,SDC,REPORT,LOG)
+# $(call sdc_check,LEVEL,BUILD_DIR,MODE,CORNER,SDC,REPORT,LOG,PORT_SLACK)
 define sdc_check
 	LEVEL=$(1) LEVEL_DIR=$(HANDOFF_DIR)/$(1) BUILD_ROOT=$(HANDOFF_DIR) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(5) \
-	MODE=$(3) CORNER=$(4) GATE_LIB_DIR=$(GATE_LIB_DIR) REPORT=$(6) \
+	MODE=$(3) CORNER=$(4) GATE_LIB_DIR=$(GATE_LIB_DIR) REPORT=$(6) PORT_SLACK=$(8) \
 	SIGNOFF_SETUP_NS=$$(awk -v mode=$(3) -v corner=$(4) '$$1 == mode && $$2 == corner { print $$3 }' $(2)/handoff/signoff.tsv) \
 	SIGNOFF_HOLD_NS=$$(awk -v mode=$(3) -v corner=$(4) '$$1 == mode && $$2 == corner { print $$4 }' $(2)/handoff/signoff.tsv) \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc_check.tcl > $(7) 2>&1
@@ -177,7 +179,7 @@ handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(TOP_DIR)/handoff/signoff.t
 	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%.*}; corner=$${rest#*.}; \
 	    case $$level in psb_slice) dir=$(SLICE_DIR);; *) dir=$(TOP_DIR);; esac; \
 	    rm -f $$dir/handoff/check.$$mode.$$corner.txt; \
-	    if $(call sdc_check,$$level,$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log); \
+	    if $(call sdc_check,$$level,$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log,$$dir/handoff/ports.$$mode.$$corner.tsv); \
 	    then tail -n 2 $$dir/handoff/check.$$mode.$$corner.txt; \
 	    else grep -E '^sdc check:|^Error' $$dir/handoff/check.$$mode.$$corner.log | tail -n 4; failed="$$failed $$check"; fi; \
 	done; \
@@ -191,12 +193,43 @@ handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(TOP_DIR)/handoff/signoff.t
 	echo "handoff-sdc-check: all $(words $(HANDOFF_CHECKS)) SDCs give sign-off's slack within 1 ps"
 
 # ----------------------------------------------------------------------------
+# Top views read back by a die
+# ----------------------------------------------------------------------------
+
+# The top's abstract and timing views, read as a black box in a minimal die
+# and timed against the port budgets at the slow and fast corners. Their
+# port slack is set beside that of the flat run, which is the check of the
+# func SDC above. A view that does not load or has lost an arc fails.
+# $(call view_readback,VIEW_ROOT,CORNER,REPORT,LOG)
+define view_readback
+	LEVEL=kiskadee_psb LEVEL_DIR=$(1)/kiskadee_psb BUILD_ROOT=$(1) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) CORNER=$(2) \
+	WRAPPER=flow/die_wrapper.v REPORT=$(3) \
+	FLAT_PORTS=$(TOP_DIR)/handoff/ports.func.$(2).tsv \
+	FLAT_ARRIVALS=$(TOP_DIR)/handoff/arrivals.func.$(2).tsv \
+	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_readback.tcl > $(4) 2>&1
+endef
+
+.PHONY: handoff-views-check
+handoff-views-check:
+	@failed=""; \
+	for corner in $(READBACK_CORNERS); do \
+	    report=$(TOP_DIR)/handoff/view_readback_$$corner.txt; log=$(TOP_DIR)/handoff/view_readback_$$corner.log; \
+	    rm -f $$report; \
+	    if $(call view_readback,$(HANDOFF_DIR),$$corner,$$report,$$log); then cat $$report; \
+	    else tail -n 30 $$log; failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-views-check: failed at$$failed"; exit 1; fi; \
+	echo "handoff-views-check: the top's views load and time every budgeted port at $(READBACK_CORNERS)"
+
+# ----------------------------------------------------------------------------
 # Faulty cases
 # ----------------------------------------------------------------------------
 
 # Each case edits a copy of hand-off files as its edit.json says, and the
 # check on that copy must fail on the line that its expect file names.
-HANDOFF_SDC_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_sdc_*/edit.json))))
+HANDOFF_SDC_CASES  = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_sdc_*/edit.json))))
+HANDOFF_VIEW_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_view_*/edit.json))))
 
 # $(call handoff_case,CASE,TARGET)
 define handoff_case
@@ -215,10 +248,17 @@ endef
 # The SDC cases edit a slice SDC, func at SS, whose check takes a minute
 handoff-case-sdc-%:
 	$(PYTHON) scripts/handoff_case.py tests/cases/$* $(HANDOFF_DIR)/psb_slice $(HANDOFF_CASE_DIR)/$*
-	$(call sdc_check,psb_slice,$(SLICE_DIR),func,SS,$(HANDOFF_CASE_DIR)/$*/psb_slice.func.SS.sdc,$(HANDOFF_CASE_DIR)/$*/check.txt,$(HANDOFF_CASE_DIR)/$*/check.log) \
+	$(call sdc_check,psb_slice,$(SLICE_DIR),func,SS,$(HANDOFF_CASE_DIR)/$*/psb_slice.func.SS.sdc,$(HANDOFF_CASE_DIR)/$*/check.txt,$(HANDOFF_CASE_DIR)/$*/check.log,$(HANDOFF_CASE_DIR)/$*/ports.tsv) \
 	    || { grep -E '^sdc check:|^Error' $(HANDOFF_CASE_DIR)/$*/check.log; exit 1; }
+
+# The view cases edit a copy of the top's views, read back at SS
+handoff-case-view-%:
+	$(PYTHON) scripts/handoff_case.py tests/cases/$* $(HANDOFF_DIR)/kiskadee_psb $(HANDOFF_CASE_DIR)/$*/kiskadee_psb
+	$(call view_readback,$(HANDOFF_CASE_DIR)/$*,SS,$(HANDOFF_CASE_DIR)/$*/readback.txt,$(HANDOFF_CASE_DIR)/$*/readback.log) \
+	    || { grep -E '^view readback:|^Error|ERROR' $(HANDOFF_CASE_DIR)/$*/readback.log; exit 1; }
 
 .PHONY: handoff-cases
 handoff-cases:
-	@if [ -z "$(HANDOFF_SDC_CASES)" ]; then echo "handoff-cases: cases missing"; exit 1; fi
+	@if [ -z "$(HANDOFF_SDC_CASES)" ] || [ -z "$(HANDOFF_VIEW_CASES)" ]; then echo "handoff-cases: cases missing"; exit 1; fi
 	$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_case,$(case),handoff-case-sdc-$(case)))
+	$(foreach case,$(HANDOFF_VIEW_CASES),$(call handoff_case,$(case),handoff-case-view-$(case)))

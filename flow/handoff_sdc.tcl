@@ -140,4 +140,39 @@ puts $file "set_operating_conditions -analysis_type on_chip_variation"
 puts $file [join $resolved "\n"]
 close $file
 
+# ----------------------------------------------------------------------------
+# Register arrivals for the die
+# ----------------------------------------------------------------------------
+
+# Mean, earliest and latest rising arrival at the level's own registers, and
+# the reference of each clock, for the read-back of the level's views
+if {[info exists ::env(ARRIVALS)]} {
+    set table [open $::env(ARRIVALS) w]
+    puts $table "clock\tkind\tpin\tearly_ps\tlate_ps"
+    dict for {clock pins} $references {
+        dict for {pin times} $pins {
+            puts $table "$clock\treference\t$pin\t[join $times \t]"
+        }
+    }
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set early {}
+        set late {}
+        foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+            with_output_to_variable text [list report_arrival -digits 6 $pin]
+            if {[regexp "\\($name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> low high]} {
+                lappend early $low
+                lappend late $high
+            }
+        }
+        if {![llength $early]} continue
+        set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
+        puts $table [format "%s\tmean\t%d registers\t%.3f\t%.3f" $name [llength $early] $mean $mean]
+        puts $table [format "%s\trange\t%d registers\t%.3f\t%.3f" $name [llength $early] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+    close $table
+}
+
 puts "handoff sdc: $out, [llength $resolved] lines, [dict size $references] clocks resolved"

@@ -97,6 +97,19 @@ foreach {side check} {max setup min hold} {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Port slack for the read-back of the views
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(PORT_SLACK)]} {
+    set table [open $::env(PORT_SLACK) w]
+    puts $table "port\tdirection\tsetup_ps\thold_ps"
+    foreach port [get_ports *] {
+        puts $table "[get_full_name $port]\t[get_property $port direction]\t[get_property $port slack_max]\t[get_property $port slack_min]"
+    }
+    close $table
+}
+
 if {$missed} {
     error "sdc check: $sdc differs from sign-off by more than $limit_ps ps in $missed checks"
 }

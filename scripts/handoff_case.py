@@ -12,6 +12,9 @@ pass for want of its fault.
 Edits:
   {"file": F, "delay": "input" or "output", "side": "max" or "min",
    "port": P, "add_ps": N}        one port delay of a written SDC
+  {"file": F, "pin": P, "drop": TIMING_TYPE}
+                                  one timing group of a pin in a Liberty view
+  {"file": F, "cut_before": TEXT} a view cut short ahead of TEXT
 """
 
 import json
@@ -27,6 +30,36 @@ def port_delay(text, edit):
     if len(found) != 1:
         sys.exit(f"handoff case: {len(found)} {edit['side']} {edit['delay']} delays of {edit['port']}, where 1 was expected")
     return pattern.sub(lambda match: f"{match.group(1)}{float(match.group(2)) + edit['add_ps']:.6f}{match.group(3)}", text)
+
+
+def drop_timing(text, edit):
+    start = text.find(f'pin("{edit["pin"]}") {{')
+    if start < 0:
+        sys.exit(f"handoff case: no pin {edit['pin']} in {edit['file']}")
+    end = text.find("\n    pin(", start + 1)
+    body = text[start:end]
+    at = body.find(f"timing_type : {edit['drop']};")
+    if at < 0:
+        sys.exit(f"handoff case: pin {edit['pin']} has no {edit['drop']} group")
+    group = body.rfind("timing() {", 0, at)
+    depth = 0
+    for index in range(group, len(body)):
+        if body[index] == "{":
+            depth += 1
+        elif body[index] == "}":
+            depth -= 1
+            if depth == 0:
+                break
+    close = body.index("\n", index) + 1
+    line = body.rfind("\n", 0, group) + 1
+    return text[:start] + body[:line] + body[close:] + text[end:]
+
+
+def cut_before(text, edit):
+    at = text.find(edit["cut_before"])
+    if at < 0:
+        sys.exit(f"handoff case: {edit['cut_before']} is not in {edit['file']}")
+    return text[:at]
 
 
 def main(arguments):
@@ -49,6 +82,10 @@ def main(arguments):
             text = path.read_text()
         if "delay" in edit:
             new = port_delay(text, edit)
+        elif "drop" in edit:
+            new = drop_timing(text, edit)
+        elif "cut_before" in edit:
+            new = cut_before(text, edit)
         else:
             sys.exit(f"handoff case: unknown edit {edit}")
         if new == text:
