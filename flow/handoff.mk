@@ -2,11 +2,19 @@
 # handoff.mk    Hand-off views of both levels and their manifest
 # ============================================================================
 
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_RUN ?= unrecorded
+HANDOFF_RUN     ?= unrecorded
+HANDOFF_RELEASE ?= 1.0
+
+# Top build folder of each release. Release 1.1 is an ECO of the top alone,
+# with the same file names and constraints in a folder of its own.
+HANDOFF_TOP_1.0 := kiskadee_psb
+HANDOFF_TOP_1.1 := kiskadee_psb_eco
+HANDOFF_TOP     := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
+HANDOFF_TOP_DIR := $(BUILD)/$(HANDOFF_TOP)
+HANDOFF_DIR     ?= $(BUILD)/handoff$(if $(filter-out 1.0,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 
 SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice
-TOP_SIGNOFF_DIR   := $(BUILD)/signoff/kiskadee_psb
+TOP_SIGNOFF_DIR   := $(BUILD)/signoff/$(HANDOFF_TOP)
 
 HANDOFF_MODES    := func shift
 READBACK_CORNERS := SS FF
@@ -41,6 +49,12 @@ $(TOP_DIR)/kiskadee_psb.lef: $(TOP_DIR)/views_abstract.stamp
 .PHONY: views-top
 views-top: $(TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/kiskadee_psb_$(corner).lib)
 
+# Release 1.0 builds its top here. Any later release takes the files of its
+# top folder as they stand, and a missing one stops the hand-off.
+ifeq ($(HANDOFF_TOP_DIR),$(TOP_DIR))
+HANDOFF_TOP_BUILD := final-top gds-top views-top
+endif
+
 # ----------------------------------------------------------------------------
 # Sign-off record of each level
 # ----------------------------------------------------------------------------
@@ -51,9 +65,9 @@ $(SLICE_DIR)/handoff/signoff.tsv: $(SLICE_SIGNOFF_DIR)/report.json $(SLICE_DIR)/
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(SLICE_DIR)/final.def --out $@
 
-$(TOP_DIR)/handoff/signoff.tsv: $(TOP_SIGNOFF_DIR)/report.json $(TOP_DIR)/final.def scripts/handoff_signoff.py
+$(HANDOFF_TOP_DIR)/handoff/signoff.tsv: $(TOP_SIGNOFF_DIR)/report.json $(HANDOFF_TOP_DIR)/final.def scripts/handoff_signoff.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(TOP_DIR)/final.def --out $@
+	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(HANDOFF_TOP_DIR)/final.def --out $@
 
 # ----------------------------------------------------------------------------
 # Sequential views for the hand-off's timing
@@ -100,13 +114,13 @@ $(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) fl
 endef
 
 $(eval $(call handoff_sdc_rules,psb_slice,$(SLICE_DIR),$(SLICE_SIGNOFF_DIR),))
-$(eval $(call handoff_sdc_rules,kiskadee_psb,$(TOP_DIR),$(TOP_SIGNOFF_DIR),$(TOP_VIEWS)))
+$(eval $(call handoff_sdc_rules,kiskadee_psb,$(HANDOFF_TOP_DIR),$(TOP_SIGNOFF_DIR),$(TOP_VIEWS)))
 
 SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),psb_slice.$(mode).$(corner).sdc))
 TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner).sdc))
 
 .PHONY: handoff-sdc
-handoff-sdc: $(addprefix $(SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(TOP_DIR)/handoff/,$(TOP_SDCS))
+handoff-sdc: $(addprefix $(SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(TOP_SDCS))
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
@@ -121,22 +135,22 @@ SLICE_HANDOFF = psb_slice.lef:$(SLICE_ABSTRACT) \
                 psb_slice.func.sdc:constraints/psb_slice.func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
                 $(foreach file,$(SLICE_SDCS),$(file):$(SLICE_DIR)/handoff/$(file))
 
-TOP_HANDOFF   = kiskadee_psb.lef:$(TOP_DIR)/kiskadee_psb.lef \
-                $(foreach corner,$(VIEW_CORNERS),kiskadee_psb_$(corner).lib:$(TOP_DIR)/kiskadee_psb_$(corner).lib) \
-                kiskadee_psb.v:$(TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
-                kiskadee_psb.odb:$(TOP_DIR)/final.odb kiskadee_psb.def:$(TOP_DIR)/final.def \
-                kiskadee_psb.gds:$(TOP_DIR)/final.gds \
+TOP_HANDOFF   = kiskadee_psb.lef:$(HANDOFF_TOP_DIR)/kiskadee_psb.lef \
+                $(foreach corner,$(VIEW_CORNERS),kiskadee_psb_$(corner).lib:$(HANDOFF_TOP_DIR)/kiskadee_psb_$(corner).lib) \
+                kiskadee_psb.v:$(HANDOFF_TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
+                kiskadee_psb.odb:$(HANDOFF_TOP_DIR)/final.odb kiskadee_psb.def:$(HANDOFF_TOP_DIR)/final.def \
+                kiskadee_psb.gds:$(HANDOFF_TOP_DIR)/final.gds \
                 kiskadee_psb.func.sdc:constraints/kiskadee_psb.func.sdc \
                 kiskadee_psb.shift.sdc:constraints/kiskadee_psb.shift.sdc \
-                $(foreach file,$(TOP_SDCS),$(file):$(TOP_DIR)/handoff/$(file))
+                $(foreach file,$(TOP_SDCS),$(file):$(HANDOFF_TOP_DIR)/handoff/$(file))
 
 # Check reports that join the folder once the checks have passed
 SLICE_REPORTS = sdc_check.txt:$(SLICE_DIR)/handoff/sdc_check.txt
-TOP_REPORTS   = sdc_check.txt:$(TOP_DIR)/handoff/sdc_check.txt \
-                $(foreach corner,$(READBACK_CORNERS),view_readback_$(corner).txt:$(TOP_DIR)/handoff/view_readback_$(corner).txt)
+TOP_REPORTS   = sdc_check.txt:$(HANDOFF_TOP_DIR)/handoff/sdc_check.txt \
+                $(foreach corner,$(READBACK_CORNERS),view_readback_$(corner).txt:$(HANDOFF_TOP_DIR)/handoff/view_readback_$(corner).txt)
 
 .PHONY: handoff
-handoff: final-slice gds-slice views-slice final-top gds-top views-top handoff-sdc
+handoff: final-slice gds-slice views-slice $(HANDOFF_TOP_BUILD) handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/psb_slice $(HANDOFF_DIR)/kiskadee_psb
 	@for item in $(SLICE_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
@@ -169,7 +183,7 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNER
                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner)))
 
 .PHONY: handoff-sdc-check
-handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(TOP_DIR)/handoff/signoff.tsv $(GATE_LIBS)
+handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(HANDOFF_TOP_DIR)/handoff/signoff.tsv $(GATE_LIBS)
 	@for file in $(foreach item,$(SLICE_HANDOFF),psb_slice/$(firstword $(subst :, ,$(item)))) \
 	    $(foreach item,$(TOP_HANDOFF),kiskadee_psb/$(firstword $(subst :, ,$(item)))); do \
 	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff-sdc-check: $(HANDOFF_DIR)/$$file is missing; run make handoff"; exit 1; }; \
@@ -177,13 +191,13 @@ handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(TOP_DIR)/handoff/signoff.t
 	@failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
 	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%.*}; corner=$${rest#*.}; \
-	    case $$level in psb_slice) dir=$(SLICE_DIR);; *) dir=$(TOP_DIR);; esac; \
+	    case $$level in psb_slice) dir=$(SLICE_DIR);; *) dir=$(HANDOFF_TOP_DIR);; esac; \
 	    rm -f $$dir/handoff/check.$$mode.$$corner.txt; \
 	    if $(call sdc_check,$$level,$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log,$$dir/handoff/ports.$$mode.$$corner.tsv); \
 	    then tail -n 2 $$dir/handoff/check.$$mode.$$corner.txt; \
 	    else grep -E '^sdc check:|^Error' $$dir/handoff/check.$$mode.$$corner.log | tail -n 4; failed="$$failed $$check"; fi; \
 	done; \
-	for dir in $(SLICE_DIR) $(TOP_DIR); do \
+	for dir in $(SLICE_DIR) $(HANDOFF_TOP_DIR); do \
 	    { echo "# Generated by make handoff-sdc-check: each hand-off SDC against sign-off, 1 ps allowed"; \
 	      head -n 1 $$dir/handoff/check.func.SS.txt 2>/dev/null; \
 	      for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -205,8 +219,8 @@ define view_readback
 	LEVEL=kiskadee_psb LEVEL_DIR=$(1)/kiskadee_psb BUILD_ROOT=$(1) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) CORNER=$(2) \
 	WRAPPER=flow/die_wrapper.v REPORT=$(3) \
-	FLAT_PORTS=$(TOP_DIR)/handoff/ports.func.$(2).tsv \
-	FLAT_ARRIVALS=$(TOP_DIR)/handoff/arrivals.func.$(2).tsv \
+	FLAT_PORTS=$(HANDOFF_TOP_DIR)/handoff/ports.func.$(2).tsv \
+	FLAT_ARRIVALS=$(HANDOFF_TOP_DIR)/handoff/arrivals.func.$(2).tsv \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_readback.tcl > $(4) 2>&1
 endef
 
@@ -214,7 +228,7 @@ endef
 handoff-views-check:
 	@failed=""; \
 	for corner in $(READBACK_CORNERS); do \
-	    report=$(TOP_DIR)/handoff/view_readback_$$corner.txt; log=$(TOP_DIR)/handoff/view_readback_$$corner.log; \
+	    report=$(HANDOFF_TOP_DIR)/handoff/view_readback_$$corner.txt; log=$(HANDOFF_TOP_DIR)/handoff/view_readback_$$corner.log; \
 	    rm -f $$report; \
 	    if $(call view_readback,$(HANDOFF_DIR),$$corner,$$report,$$log); then cat $$report; \
 	    else tail -n 30 $$log; failed="$$failed $$corner"; fi; \
