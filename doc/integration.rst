@@ -15,18 +15,25 @@ Integration Notes
 
 The block is delivered as the top level ``kiskadee_psb`` with the slice
 ``psb_slice`` hardened inside it four times. ``make handoff`` rebuilds both
-levels from the checkout and copies the views below into
-``build/handoff/psb_slice`` and ``build/handoff/kiskadee_psb``, with a file
-``MANIFEST.tsv`` that lists each file with its checksum, the commit that made
-it and the run named on the command line (``HANDOFF_RUN``). None of these
-files is kept in the repository.
+levels from the checkout, writes the constraints of section 1.1 and copies
+the files below into ``build/handoff/psb_slice`` and
+``build/handoff/kiskadee_psb``. It then runs the checks of sections 1.1 and
+1.2 on the copies and writes ``MANIFEST.tsv``, which lists each file with
+its checksum, the commit that made it and the run named on the command line
+(``HANDOFF_RUN``). A level is handed off only if its sign-off report says
+PASS on the very DEF that is copied, and the manifest is written only once
+every check has passed. None of these files is kept in the repository.
 
 In run R24 the whole target was run after ``make signoff`` in the same
 clean checkout. It wrote 22 files, and the checksums of both levels' DEF
 and GDS, the slice's abstract and timing views and the constraints equal
 those of the files that the two sign-off runs read. The manifest marks the
 commit as modified, because the record of that run's figures had just been
-written into runs/signoff.csv of the checkout.
+written into runs/signoff.csv of the checkout. In run R26 the target was
+run again on the layouts of run R24, with the checks of sections 1.1 and
+1.2. It rebuilt no layout stage and wrote 38 files.
+
+The files of each level are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +41,7 @@ written into runs/signoff.csv of the checkout.
 
    * - View
      - Files
-     - Checked against
+     - Use and check
    * - Slice abstract
      - ``psb_slice.lef``
      - Read by the top's placement, routing and GDS merge. The top's DRC and
@@ -44,29 +51,374 @@ written into runs/signoff.csv of the checkout.
      - The top's sign-off timing reads them. Flat timing of the top with the
        four slices' netlists and parasitics checks the same paths without
        them.
-   * - Slice netlist, parasitics, database, GDS
-     - ``psb_slice.{v,spef,odb,def,gds}``
+   * - Slice netlist, database, GDS
+     - ``psb_slice.{v,odb,def,gds}``
      - The slice's sign-off (equivalence with the RTL, gate-level bench, DRC,
-       LVS, timing on its own extraction). The project's SPEF is not compared
-       with the sign-off's extraction.
+       LVS, timing on its own extraction).
+   * - Parasitics of each level
+     - ``psb_slice.spef``, ``kiskadee_psb.spef``
+     - Sign-off's own extraction of the level, which serves every corner,
+       since the kit has one set of extraction rules (section 1.1).
    * - Top abstract
      - ``kiskadee_psb.lef``
-     - Not read by any tool of the project. No die-level trial has been made.
+     - Read back in a minimal die at SS and FF (section 1.2).
    * - Top timing views, SS, TT and FF
      - ``kiskadee_psb_{SS,TT,FF}.lib``
-     - Not read by any tool of the project. Written as the slice's are, one
-       corner a session and from constraints without driving cells.
-   * - Top netlist, parasitics, database, GDS
-     - ``kiskadee_psb.{v,spef,odb,def,gds}``
+     - SS and FF read back in a minimal die and compared with the top's own
+       timing (section 1.2). Written as the slice's are, one corner a
+       session and from constraints without driving cells.
+   * - Top netlist, database, GDS
+     - ``kiskadee_psb.{v,odb,def,gds}``
      - The top's sign-off, with the open items that the README lists.
+   * - Constraints by mode and corner
+     - ``LEVEL.{func,shift}.{SS,TT,FF}.sdc`` of each level
+     - For the die's timing. Each file stands alone and gives sign-off's
+       worst slack of its level, mode and corner within 1 ps (section 1.1).
    * - Constraints by mode
      - ``*.func.sdc``, ``*.shift.sdc`` of each level
-     - Used by the flow and by sign-off as committed.
+     - What the flow and sign-off read, as committed. They source a helper
+       of the sign-off command by its install path, so they cannot be read
+       on another machine.
+   * - Check reports
+     - ``sdc_check.txt`` of each level, ``view_readback_{SS,FF}.txt``
+     - The figures of sections 1.1 and 1.2, from the run that made the
+       folder.
 
 The abstract of the top is 359.154 um by 324.81 um, the bounding box of the
 L outline. Its blockages cover the L on every layer up to M9 and leave the
 notch free for the router. OpenROAD reads it as one macro with 40 blockage
 rectangles (checked on run R14's database).
+
+1.1 Constraints by mode and corner
+----------------------------------
+
+The committed constraints count every port delay from the mean clock
+arrival at the level's own registers, and a helper of the sign-off command
+picks the register nearest that mean as a reference pin while they are
+read. The hand-off constraints are written from the signed-off layout
+instead, one file for each mode and corner. The DEF, the corner's
+libraries, the level's parasitics and the mode's SDC are read as sign-off
+reads them, and the timer's constraints are written out with each reference
+replaced by a number. An input delay then holds the reference register's
+late clock arrival under ``-max`` and its early one under ``-min``, and an
+output delay has the same arrival taken off, which is how the timer applies
+a reference pin. The header of each file names the reference register and
+its arrivals.
+
+The files give sign-off's slack only when they are read as sign-off reads
+a layout:
+
+* the parasitics before the SDC and again after it, since ``set_load``
+  replaces the port loads,
+* one corner in each session,
+* recovery, removal and clock gating checks switched on
+  (``sta_recovery_removal_checks_enabled``,
+  ``sta_gated_clock_checks_enabled``), which no SDC command does,
+* the kit's sequential views with the condition ``(ENA) + (!ENA * SE)``
+  taken off the clock gates' clock arcs, because with it the timer passes
+  no edge through a gate whose SE is held 1, and the registers behind the
+  gates go untimed in shift. ``make handoff`` writes such copies into
+  ``build/views/sequential``.
+
+The parasitics are those that sign-off extracted. The flow's own extraction,
+from which the flow's reports and both levels' timing views were written,
+does not give sign-off's slack. The table below compares the two in func
+with the committed constraints (run R26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 18
+
+   * - Level
+     - Corner
+     - Setup, flow's SPEF
+     - Setup, sign-off
+     - Hold, flow's SPEF
+     - Hold, sign-off
+   * - ``psb_slice``
+     - SS
+     - 27.054 ps
+     - 34.969 ps
+     - 31.425 ps
+     - 31.382 ps
+   * - ``psb_slice``
+     - FF
+     - 229.389 ps
+     - 230.858 ps
+     - 11.724 ps
+     - 10.793 ps
+   * - ``kiskadee_psb``
+     - SS
+     - 80.480 ps
+     - 82.126 ps
+     - 20.725 ps
+     - 22.554 ps
+   * - ``kiskadee_psb``
+     - FF
+     - 269.925 ps
+     - 269.283 ps
+     - 4.908 ps
+     - 4.014 ps
+
+``make handoff-sdc-check`` reads each written file alone in a fresh session
+with the hand-off's netlist and parasitics, and for the top the slice's
+views, and compares the worst setup and hold slack with the figures of the
+level's sign-off report. A difference of more than 1 ps fails. In run R26
+every file gave sign-off's slack within 0.002 ps, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, file
+     - Setup, sign-off
+     - Hold, file
+     - Hold, sign-off
+   * - ``psb_slice``
+     - func
+     - SS / TT / FF
+     - 34.969 / 180.243 / 230.858 ps
+     - 34.969 / 180.243 / 230.858 ps
+     - 31.382 / 19.896 / 10.793 ps
+     - 31.382 / 19.896 / 10.793 ps
+   * - ``psb_slice``
+     - shift
+     - SS / TT / FF
+     - 4633.837 / 4730.243 / 4780.858 ps
+     - 4633.837 / 4730.242 / 4780.858 ps
+     - 31.382 / 19.896 / 10.793 ps
+     - 31.382 / 19.896 / 10.793 ps
+   * - ``kiskadee_psb``
+     - func
+     - SS / TT / FF
+     - 82.126 / 205.786 / 269.283 ps
+     - 82.126 / 205.785 / 269.283 ps
+     - 22.554 / 10.701 / 4.014 ps
+     - 22.554 / 10.701 / 4.014 ps
+   * - ``kiskadee_psb``
+     - shift
+     - SS / TT / FF
+     - 4371.718 / 4907.254 / 5208.291 ps
+     - 4371.719 / 4907.255 / 5208.291 ps
+     - 22.554 / 10.701 / 4.014 ps
+     - 22.554 / 10.701 / 4.014 ps
+
+The check failed, as it must, on a copy of the slice's func file at SS with
+the max input delay of ``mbist_start`` raised by 60 ps, which gave
+23.837 ps of setup slack against sign-off's 34.969 ps (run R26).
+
+1.2 Top views read back
+-----------------------
+
+``make handoff-views-check`` reads the top's abstract and its SS and FF
+timing views as a black box in a minimal die, a netlist that instantiates
+``kiskadee_psb`` and brings each of its ports out to a die port of the same
+name. The ports are timed against the budgets, drivers and loads of section
+3 and the clocks of section 4, with 30 ps (``clk``) and 25 ps (``noc_clk``)
+of setup uncertainty and 8 ps of hold uncertainty, and with ``scan_mode``,
+``scan_en`` and ``scan_clk`` held at 0. The die's clocks are ideal, so the
+view's clock tree arcs put the block's registers at the die's clock edge.
+The check fails if a view does not load, if a budgeted port or a clock has
+lost its arcs, or if a port misses its budget. It failed, as it must, on a
+copy of the SS view cut short ahead of ``upd_valid`` and on one whose
+``upd_valid`` had lost its setup arc (run R26).
+
+The port slack of the views is compared below with the top's own timing, the
+check of section 1.1 on the func file of the same corner. The difference is
+the view's slack less the top's, over the ports of each row (run R26, on the
+layouts of run R24). No port misses its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 14 12 12 14
+
+   * - Ports
+     - Corner
+     - Setup, view
+     - Setup, top
+     - Difference
+     - Hold, view
+     - Hold, top
+     - Difference
+   * - ``upd_*`` inputs
+     - SS
+     - 162.6 ps
+     - 89.8 ps
+     - +59.2 to +74.3 ps
+     - 130.5 ps
+     - 50.5 ps
+     - +68.9 to +80.0 ps
+   * - ``upd_ready``
+     - SS
+     - 215.9 ps
+     - 191.1 ps
+     - +24.8 ps
+     - 172.6 ps
+     - 145.2 ps
+     - +27.3 ps
+   * - ``fill_valid``, ``fill_data``
+     - SS
+     - 479.5 ps
+     - 448.0 ps
+     - +26.3 to +35.7 ps
+     - 85.7 ps
+     - 36.4 ps
+     - +43.2 to +50.5 ps
+   * - ``fill_credit``
+     - SS
+     - 511.5 ps
+     - 494.3 ps
+     - +17.2 ps
+     - 160.6 ps
+     - 150.3 ps
+     - +10.4 ps
+   * - ``drain_credit``
+     - SS
+     - 533.4 ps
+     - 497.2 ps
+     - +36.2 ps
+     - 130.9 ps
+     - 88.2 ps
+     - +42.8 ps
+   * - ``drain_valid``, ``drain_data``
+     - SS
+     - 367.2 ps
+     - 346.5 ps
+     - +10.4 to +20.7 ps
+     - 97.6 ps
+     - 90.3 ps
+     - +5.9 to +19.8 ps
+   * - ``upd_*`` inputs
+     - FF
+     - 307.3 ps
+     - 269.3 ps
+     - +34.4 to +39.4 ps
+     - 68.6 ps
+     - 15.6 ps
+     - +47.7 to +53.6 ps
+   * - ``upd_ready``
+     - FF
+     - 323.6 ps
+     - 298.8 ps
+     - +24.8 ps
+     - 83.3 ps
+     - 69.2 ps
+     - +14.1 ps
+   * - ``fill_valid``, ``fill_data``
+     - FF
+     - 600.9 ps
+     - 580.8 ps
+     - +18.4 to +22.8 ps
+     - 34.5 ps
+     - 8.2 ps
+     - +22.2 to +27.4 ps
+   * - ``fill_credit``
+     - FF
+     - 628.3 ps
+     - 619.1 ps
+     - +9.2 ps
+     - 79.1 ps
+     - 70.1 ps
+     - +8.9 ps
+   * - ``drain_credit``
+     - FF
+     - 632.9 ps
+     - 610.5 ps
+     - +22.3 ps
+     - 57.7 ps
+     - 34.8 ps
+     - +22.9 ps
+   * - ``drain_valid``, ``drain_data``
+     - FF
+     - 560.8 ps
+     - 548.5 ps
+     - +6.4 to +12.3 ps
+     - 47.9 ps
+     - 40.2 ps
+     - +6.9 to +13.2 ps
+
+The BIST and scan ports are timed the same way against the budgets of
+section 3, and the check reports list them. Their differences lie between
++8.7 and +110.2 ps, the largest on the hold of the scan inputs of chains 0
+to 13 at SS.
+
+The views' slack is the higher at every port. At the update inputs the
+difference is close to the gap between the view's insertion and the
+reference register's arrival, that is the reference's late arrival less the
+view's least insertion for setup (73.9 ps at SS, 39.2 ps at FF) and the
+view's most insertion less the reference's early arrival for hold (72.5 ps
+and 50.1 ps). The block's own constraints count a max input delay from the
+reference's late clock arrival and a min delay from its early one, while
+the view with ideal die clocks counts both from the block's registers. The
+fill and drain ports show the same effect on the smaller ``noc_clk`` tree,
+and the outputs' smaller differences were not analysed further. A die that
+times the block by its views therefore sees more slack than the block's own
+timing has, by the differences above, and must keep them in hand or time
+the block with its netlist, parasitics and the constraints of section 1.1.
+
+The views' clock tree arcs are compared below with the top's register
+arrivals (run R26). The view's insertion is read at the slew that the die's
+driver gives the clock pin. The reference is the register from which the
+constraints of section 1.1 count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 20 20 14 16
+
+   * - Clock
+     - Corner
+     - Pin slew
+     - View, least / most
+     - Reference, early / late
+     - Mean register
+     - Registers, earliest / latest
+   * - ``clk``
+     - SS
+     - 11.3 ps
+     - 485.7 / 553.4 ps
+     - 480.9 / 559.6 ps
+     - 520.2 ps
+     - 468.8 / 575.5 ps
+   * - ``noc_clk``
+     - SS
+     - 25.0 ps
+     - 221.4 / 253.2 ps
+     - 223.8 / 269.3 ps
+     - 246.6 ps
+     - 217.5 / 273.8 ps
+   * - ``clk``
+     - FF
+     - 5.5 ps
+     - 286.9 / 332.7 ps
+     - 282.6 / 326.1 ps
+     - 304.4 ps
+     - 274.7 / 346.3 ps
+   * - ``noc_clk``
+     - FF
+     - 11.3 ps
+     - 127.2 / 148.3 ps
+     - 130.5 / 154.6 ps
+     - 142.5 ps
+     - 124.3 / 159.1 ps
+
+The views' insertion spans less than the top's registers do, by 17 ps at the
+earliest and 22 ps at the latest ``clk`` register at SS.
+
+1.3 Later releases
+------------------
+
+Release 1.1 will be an ECO of the top alone, whose layout, views and
+sign-off report lie in ``build/kiskadee_psb_eco`` and
+``build/signoff/kiskadee_psb_eco`` under the same file names, with the same
+constraints. ``make handoff HANDOFF_RELEASE=1.1`` writes its folder into
+``build/handoff-1.1`` with the same constraints and checks. It takes the
+top's files as they stand, and stops if one is missing or if the sign-off
+report is not a PASS on that DEF. The slice is that of release 1.0. The
+default release is 1.0. Release 1.1 does not exist yet, so this has not
+been run.
 
 2 Outline, pins and layers
 ==========================
