@@ -205,6 +205,26 @@ eco-own-checks: eco-top
 
 # Release 1.0 is rebuilt and signed off by make signoff first; this builds
 # the ECO from that rebuild, signs it off and runs the own checks on it.
-signoff-eco: views eco-sources eco-top gds-eco
+signoff-eco: views eco-sources eco-top gds-eco views-eco
 	status=0; signoff run signoff/kiskadee_psb_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Views of the ECO top
+# ----------------------------------------------------------------------------
+
+# Written as release 1.0's are, one corner a session
+$(ECO_TOP_DIR)/views_%.stamp: $(ECO_TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.spef $(TOP_SDC) $(TOP_VIEWS) flow/views.tcl \
+	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$*
+
+$(ECO_TOP_DIR)/kiskadee_psb_%.lib: $(ECO_TOP_DIR)/views_%.stamp
+	$(call eco_step,views_$*,flow/views.tcl,$(TOP_SDC),VIEW=$*)
+
+$(ECO_TOP_DIR)/kiskadee_psb.lef: $(ECO_TOP_DIR)/views_abstract.stamp
+	$(call eco_step,views_abstract,flow/views.tcl,$(TOP_SDC),VIEW=abstract)
+
+.PRECIOUS: $(ECO_TOP_DIR)/views_%.stamp $(ECO_TOP_DIR)/kiskadee_psb_%.lib
+
+.PHONY: views-eco
+views-eco: $(ECO_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_DIR)/kiskadee_psb_$(corner).lib)
