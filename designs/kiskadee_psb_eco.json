@@ -86,7 +86,7 @@
       "+test=bist +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=source +seed=3 +verilator+rand+reset+2 +verilator+seed+4"
     ],
     "timescale": "1ns/1ps"
   },
