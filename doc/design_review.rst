@@ -434,7 +434,11 @@ the ECO, and the test or run that covers it.
      - The credit bound is dropped. The window is stated by causes seen at
        the ports (Interface, section 4.3), and a write flushed or discarded
        around a core reset has no effect (section 7).
-     - TESTS_E1
+     - ``test=source``: ``rst_n`` while the write waits in the fill FIFO,
+       then a fill and a shrink after the restart, which must carry 0;
+       writes discarded during and just after ``rst_n`` and one taken just
+       before each reset. Eight of the twelve runs fail on the release 1.0
+       RTL, and sign-off's faults check plants that RTL (run RUN_FINAL).
    * - E2
      - The same bound fails without a reset. Rule C4 bounds credits against
        flits received, not taken. With a fill, a held ``TILE_SHIFT`` change
@@ -445,7 +449,10 @@ the ECO, and the test or run that covers it.
      - As E1. A write behind a held ``TILE_SHIFT`` change takes effect
        after it, and packets formed meanwhile carry the old value
        (Interface, section 7).
-     - TESTS_E2
+     - ``test=source``: a fill, a held ``TILE_SHIFT`` change and a
+       ``SOURCE_ID`` write, then the shrink of the resident tile, whose
+       header must carry the old value. Every run checks each header
+       against the window (run RUN_FINAL).
    * - E3
      - The ECO sketch listed no reset term and no inversion of the scan
        flop's inverted output, so ``SOURCE_ID`` would survive both resets.
