@@ -37,5 +37,7 @@ R22    gatesim alone on R21           4ed2869    final     n/a       n/a       n
 R23    top repair trials E1 to E7     2fbe28f    final     +72.8     0         +4.9 FF        n/a            n/a                63,767 top inst.
 R24    closing run, both levels       c6159cb    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
 R25    release 1.0, both levels       f1db49a    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
+R26    hand-off checks on R24         f84f0b9    handoff   +82.1     0         +4.0 FF        n/a            n/a                38 files
 R27    models on release 1.0          5ff7bc7    model     n/a       n/a       n/a            n/a            n/a                27 runs as expected
+R28    ECO trials, flow's timing      fc08ca7    final     +72.4     0         +14.0 FF       n/a            0 router           206 cells added
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
