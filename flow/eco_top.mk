@@ -191,7 +191,7 @@ ECO_CHECK_WORDS = CHECK_DIR=$(BUILD)/checks-eco \
                   FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef \
                   FINAL_TOP_DIR=$(ECO_TOP_DIR) \
                   TOP_IR_REPORT=$(BUILD)/signoff/kiskadee_psb_eco/report.json
-ECO_OWN_CHECKS  = scan-sim-top xcheck-top flat-timing check-final-top ir-combined-grid
+ECO_OWN_CHECKS  = scan-sim-top xcheck-top flat-timing check-final-top ir-combined-grid eco-bench-lanes4
 
 .PHONY: eco-own-checks signoff-eco
 eco-own-checks: eco-top
@@ -228,3 +228,24 @@ $(ECO_TOP_DIR)/kiskadee_psb.lef: $(ECO_TOP_DIR)/views_abstract.stamp
 
 .PHONY: views-eco
 views-eco: $(ECO_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_DIR)/kiskadee_psb_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Four lanes
+# ----------------------------------------------------------------------------
+
+# The top-level runs of the patched bench on copies of the patched top and
+# slice whose LANES default is 4, as bench-lanes4 makes them for release 1.0.
+# The spacing bench is not run again, since the ECO leaves the update
+# pipeline as it was.
+ECO_LANES4_BUILD   = $(ECO_BUILD)/bench-lanes4
+ECO_LANES4_SOURCES = $(ECO_SRC)/rtl/top/kiskadee_psb.sv $(ECO_SRC)/rtl/slice/psb_slice.sv
+
+$(ECO_LANES4_BUILD)/$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/rtl/%.sv
+	@mkdir -p $(@D)
+	@sed 's/^\( *parameter int LANES *= *\)8\>/\14/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" != 1 ]; then echo "$<: no single LANES default of 8"; rm -f $@; exit 1; fi
+
+.PHONY: eco-bench-lanes4
+eco-bench-lanes4: eco-sources $(ECO_BUILD)/bench/runs.txt
+	$(MAKE) --no-print-directory bench-lanes4 BENCH_DESIGN=$(ECO_DESIGN) LANES4_BUILD=$(ECO_LANES4_BUILD) \
+	    LANES4_SOURCES="$(ECO_LANES4_SOURCES)" LANES4_RUNS=$(ECO_BUILD)/bench/runs.txt LANES4_SPACING=
