@@ -62,7 +62,7 @@ OWN_CHECKS = scan-sim-slice scan-sim-top xcheck-slice xcheck-top flat-timing \
              check-final-slice check-final-top bump-sources-check ir-feed-sources-check \
              ir-feed-slice ir-combined-grid bench-lanes4 bench-lanes4-sim
 OWN_CASES  = check-own-faults check-own-faults-top check-own-faults-flat check-final-cases \
-             ir-cases check-lanes4-cases check-reset-cases
+             ir-cases check-lanes4-cases check-reset-cases worst-paths-case
 
 .PHONY: own-checks
 own-checks:
