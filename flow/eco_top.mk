@@ -190,7 +190,7 @@ ECO_CHECK_WORDS = CHECK_DIR=$(BUILD)/checks-eco \
                   CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
                   FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef \
                   FINAL_TOP_DIR=$(ECO_TOP_DIR) \
-                  TOP_IR_REPORT=$(BUILD)/signoff/kiskadee_psb_eco/report.json
+                  TOP_IR_REPORT=$(BUILD)/signoff/kiskadee_psb_eco/report.json TOP_IR_NAME=kiskadee_psb_eco
 ECO_OWN_CHECKS  = scan-sim-top xcheck-top flat-timing check-final-top ir-combined-grid eco-bench-lanes4
 
 .PHONY: eco-own-checks signoff-eco

@@ -8,6 +8,7 @@ M7FEED_CONFIG   = signoff/psb_slice.m7feed.toml
 M7FEED_OUT      = $(BUILD)/signoff/psb_slice-m7feed
 M7FEED_REPORT   = $(M7FEED_OUT)/report.json
 TOP_IR_REPORT   = $(BUILD)/signoff/kiskadee_psb/report.json
+TOP_IR_NAME     = kiskadee_psb
 IR_CASE_DIR     = $(BUILD)/checks/ir_cases
 
 BUMP_INPUTS     = --settings flow/kiskadee_psb.cfg.tcl --plan $(TOP_GRID_DIR)/plan.json
@@ -48,7 +49,7 @@ ir-feed-slice: views final-slice gds-slice views-slice
 # Reads the reports of the two runs and makes neither. It fails until the
 # top has a sign-off report of its own.
 ir-combined-grid:
-	$(PYTHON) scripts/ir_combined.py sum --slice $(M7FEED_REPORT) --top $(TOP_IR_REPORT) \
+	$(PYTHON) scripts/ir_combined.py sum --slice $(M7FEED_REPORT) --top $(TOP_IR_REPORT) --top-name $(TOP_IR_NAME) \
 	    $(IR_LIMITS) --limit $(IR_COMBINED_LIMIT) \
 	    --slice-def $(BUILD)/psb_slice/final.def --slice-gds $(BUILD)/psb_slice/final.gds
 

@@ -258,7 +258,7 @@ def run_sum(args):
         verdict = "within" if slice_drops[net] <= slice_share else "over"
         print(f"  {net}  {slice_drops[net]:.3f}%  {verdict} its share")
 
-    top_report, top_drops = read_report(args.top, TOP_RUN_NAME)
+    top_report, top_drops = read_report(args.top, args.top_name)
     read_same_file(top_report, args.slice_gds, "build/psb_slice/final.gds", "top")
     if abs(slice_share + top_share - args.limit) > 1e-9:
         print(f"note: the level limits add to {slice_share + top_share}%, not {args.limit}%")
@@ -294,6 +294,8 @@ def main():
     total = commands.add_parser("sum")
     total.add_argument("--slice", required=True)
     total.add_argument("--top", required=True)
+    total.add_argument("--top-name", default=TOP_RUN_NAME,
+                       help="sign-off name of the top's run, another for a release built by ECO")
     total.add_argument("--slice-limits", required=True)
     total.add_argument("--top-limits", required=True)
     total.add_argument("--limit", type=float, required=True)
