@@ -33,11 +33,11 @@ define final_report
 	else cat $(1).tmp; mv $(1).tmp $(1).failed; echo "$(notdir $(1)): missed, report in $(1).failed"; exit 1; fi
 endef
 
-# $(call clock_report,LEVEL,STAGE,SDC,REPORT,LIMITS)
+# $(call clock_report,LEVEL,STAGE,SDC,REPORT,LIMITS,LEVEL FOLDER)
 define clock_report
 	@mkdir -p $(dir $(4))
 	@rm -f $(4).failed $(4).tmp
-	@if LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	@if LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	    FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(3) CHECK_STAGE=$(2) CHECK_LIMITS=$(5) \
 	    REPORT=$(4).tmp $(PNR) -no_init -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl \
 	    > $(basename $(4)).log 2>&1 && grep -q '^clock_report: PASS' $(4).tmp; \
@@ -97,7 +97,7 @@ $(FINAL_TOP_DIR)/reports/$(TOP_CHECK_STAGE)_own_clock_slew.txt: constraints/kisk
 
 $(FINAL_TOP_DIR)/reports/$(TOP_CHECK_STAGE)_own_clock.txt: $(FINAL_TOP_CHECK_INPUTS) scripts/clock_report.tcl \
         flow/corners.tcl flow/corners_top.tcl constraints/kiskadee_psb.func.sdc
-	$(call clock_report,kiskadee_psb,$(TOP_CHECK_STAGE),constraints/kiskadee_psb.func.sdc,$@,)
+	$(call clock_report,kiskadee_psb,$(TOP_CHECK_STAGE),constraints/kiskadee_psb.func.sdc,$@,,$(FINAL_TOP_DIR))
 
 # ----------------------------------------------------------------------------
 # Faulty cases
