@@ -235,7 +235,46 @@
        default:    return 80;
      endcase
    endfunction
-@@ -1702,11 +1774,13 @@
+@@ -1561,6 +1633,30 @@
+     wait_quiet(6000);
+   endtask
+ 
++  // Signed zeros in every column: -0 + -0 keeps its sign, and every other
++  // sum of two zeros is +0. The other patterns reach a resident -0 only by
++  // chance, so one adder's sign of a zero sum could go unchecked.
++  task automatic signed_zero_sweep();
++    logic [1023:0] first;
++    logic [1023:0] second;
++
++    set_phase("signed zeros in every column");
++    fill_router.push(header_flit(2, 128, 8'(random32()), random32()), 1'b1);
++    gen_alloc += 128;
++    for (int row = 0; row < 128; row++) begin
++      for (int column = 0; column < 32; column++)
++        first[32*column +: 32] = {1'(row ^ column), 31'd0};
++      fill_router.push(first[511:0], 1'b0);
++      fill_router.push(first[1023:512], 1'b0);
++    end
++    for (int row = 0; row < 128; row++) begin
++      for (int column = 0; column < 32; column++)
++        second[32*column +: 32] = {1'((row >> 1) ^ column), 31'd0};
++      push_row(row, second, row == 127);
++    end
++    wait_quiet(4000);
++  endtask
++
+   task automatic test_hazards();
+     int base_rows;
+     int offset;
+@@ -1685,6 +1781,7 @@
+ 
+     set_phase("cancellation sweep in every column");
+     cancellation_sweep();
++    signed_zero_sweep();
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -1702,11 +1799,13 @@
          send_config(8'(random_range(1, 255)), random32());
        end else if (action < 13) begin
          send_config(8'h00, (random32() & 32'hffff_fff8) | 32'(gen_shift));
@@ -251,7 +290,7 @@
          rows = random_range(1, 12);
          if (rows_ahead() + rows <= SLOTS)
            send_fill(rows, style);
-@@ -2006,9 +2080,15 @@
+@@ -2006,9 +2105,15 @@
    // resets
    // --------------------------------------------------------------------------
  
@@ -267,7 +306,7 @@
        send_fill(8, style);
        push_tile_updates(12, style);
      end
-@@ -2074,10 +2154,12 @@
+@@ -2074,10 +2179,12 @@
      window_packet_kept = 1'b0;
      first_access_plan  = random_plan();
      early              = kind == RESET_CORE && random_percent(50);
@@ -280,7 +319,7 @@
      if (kind == RESET_CORE && !early)
        send_window_packet(sweep % 12);
      finish_reset();
-@@ -2206,7 +2288,7 @@
+@@ -2206,7 +2313,7 @@
  
    function automatic string transfer_name(input int transfer);
      case (transfer)
@@ -289,7 +328,7 @@
        CROSS_DRAIN:        return "a one-row drain packet";
        CROSS_CORE_RELEASE: return "the release after rst_n";
        default:            return "the release after noc_rst_n";
-@@ -2223,7 +2305,7 @@
+@@ -2223,7 +2330,7 @@
      case (transfer)
        CROSS_FILL: begin
          count = fill_flits_seen;
@@ -298,7 +337,7 @@
          while (fill_flits_seen == count) begin
            @(posedge noc_clk);
            #0.01;
-@@ -2575,9 +2657,7 @@
+@@ -2575,9 +2682,7 @@
    // random
    // --------------------------------------------------------------------------
  
@@ -309,7 +348,7 @@
      array.valid_percent         = random_range(50, 100);
      array.withdraw_percent      = random_range(0, 30);
      array.noise                 = 1'b1;
-@@ -2593,11 +2673,294 @@
+@@ -2593,11 +2698,294 @@
      report_distances(1'b0);
    endtask
  
@@ -604,7 +643,7 @@
      $display("FIGURE cycles %0d", clk_cycles);
      $display("BENCH PASS");
      $finish;
-@@ -2666,6 +3029,14 @@
+@@ -2666,6 +3054,14 @@
    end
  
    initial begin
@@ -619,7 +658,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2704,7 +3075,7 @@
+@@ -2704,7 +3100,7 @@
      join_none
  
      if (test_name != "workload" && test_name != "hazards" && test_name != "config" && test_name != "credits"
