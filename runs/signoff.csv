@@ -18,6 +18,25 @@ kiskadee_psb,setup_slack_ns,0.082126
 kiskadee_psb,synth_cells,23097
 kiskadee_psb,timed_endpoints,43298
 kiskadee_psb,wire_length_um,926854
+kiskadee_psb_eco,bench_cycles,4276
+kiskadee_psb_eco,bench_lanes,8
+kiskadee_psb_eco,bench_rows_per_kcycle,1000
+kiskadee_psb_eco,bench_virus_end_ns,3602
+kiskadee_psb_eco,bench_virus_start_ns,1102
+kiskadee_psb_eco,cell_area_um2,7181.5
+kiskadee_psb_eco,core_area_um2,115919
+kiskadee_psb_eco,die_area_um2,116657
+kiskadee_psb_eco,excepted_endpoints,116
+kiskadee_psb_eco,exceptions,13
+kiskadee_psb_eco,hold_slack_ns,0.010387
+kiskadee_psb_eco,max_delays_ns,1
+kiskadee_psb_eco,period_ns,1
+kiskadee_psb_eco,power_mw,199.209
+kiskadee_psb_eco,row_rate,1000
+kiskadee_psb_eco,setup_slack_ns,0.081743
+kiskadee_psb_eco,synth_cells,23146
+kiskadee_psb_eco,timed_endpoints,43326
+kiskadee_psb_eco,wire_length_um,928603
 psb_slice,bench_cycles,4276
 psb_slice,bench_lanes,8
 psb_slice,bench_rows_per_kcycle,1000
