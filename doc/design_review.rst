@@ -438,7 +438,7 @@ the ECO, and the test or run that covers it.
        then a fill and a shrink after the restart, which must carry 0;
        writes discarded during and just after ``rst_n`` and one taken just
        before each reset. Eight of the twelve runs fail on the release 1.0
-       RTL, and sign-off's faults check plants that RTL (run RUN_FINAL).
+       RTL, and sign-off's faults check plants that RTL (run R29).
    * - E2
      - The same bound fails without a reset. Rule C4 bounds credits against
        flits received, not taken. With a fill, a held ``TILE_SHIFT`` change
@@ -452,7 +452,7 @@ the ECO, and the test or run that covers it.
      - ``test=source``: a fill, a held ``TILE_SHIFT`` change and a
        ``SOURCE_ID`` write, then the shrink of the resident tile, whose
        header must carry the old value. Every run checks each header
-       against the window (run RUN_FINAL).
+       against the window (run R29).
    * - E3
      - The ECO sketch listed no reset term and no inversion of the scan
        flop's inverted output, so ``SOURCE_ID`` would survive both resets.
@@ -463,7 +463,7 @@ the ECO, and the test or run that covers it.
        (run R28).
      - Sign-off's ``equiv`` and ``rtl`` on the ECO layout, and its gatesim
        runs of the patched bench, which write the register and reset both
-       pins (run RUN_FINAL)
+       pins (run R29)
    * - E4
      - Seven flops on one chain change its length by an odd number, so the
        chain's ``scan_out`` polarity turns, which release 1.0 users would
@@ -472,7 +472,7 @@ the ECO, and the test or run that covers it.
      - Stated in the integration notes with the new length (1,518), and the
        chain record of release 1.1 lists the seven flops in shift order.
      - ``make eco-own-checks``: the shift simulation through all sixteen
-       chains of release 1.1 (run RUN_FINAL)
+       chains of release 1.1 (run R29)
    * - E5
      - "Under 10 ps at FF" did not say whether uncertainty counts, and the
        requirements also ask for hold at SS.
@@ -480,7 +480,7 @@ the ECO, and the test or run that covers it.
      - The goal is sign-off's hold slack, uncertainty included, of at least
        10 ps at FF in both modes. SS and TT are judged by sign-off as well.
      - ECO sign-off, goal ``hold_slack_ns`` and the slack check at every
-       corner (run RUN_FINAL)
+       corner (run R29)
    * - E6
      - The change listed no updates to the documents that it makes false
        (Interface sections 4.3, 6.1, 6.2 and 7, Specification sections 8,
@@ -489,7 +489,7 @@ the ECO, and the test or run that covers it.
      - Those sections, the integration notes and this table are updated.
        The ECO has its own sign-off configuration, patches in eco/ and a
        hand-off folder of its own.
-     - ECO sign-off and ``signoff run --release`` on it (run RUN_RELEASE)
+     - ECO sign-off and ``signoff run --release`` on it (run R30)
 
 The review also named points that two engineers could read apart: which
 link start the credit count runs from, whether discarded flits count, which

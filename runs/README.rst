@@ -40,4 +40,7 @@ R25    release 1.0, both levels       f1db49a    final     +82.1     0         +
 R26    hand-off checks on R24         f84f0b9    handoff   +82.1     0         +4.0 FF        n/a            n/a                38 files
 R27    models on release 1.0          5ff7bc7    model     n/a       n/a       n/a            n/a            n/a                27 runs as expected
 R28    ECO trials, flow's timing      fc08ca7    final     +72.4     0         +14.0 FF       n/a            0 router           206 cells added
+R29    closing run, releases 1.0/1.1  5ff7bc7    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
+       release 1.1 (ECO) in R29       1817116    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
+R30    release 1.1, release bars      1817116    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
