@@ -404,6 +404,15 @@ that its whole sign-off read (SIGNOFF PASS, runs R12 and R20). The top's
 grid and clock trees were last built for run R24, which is also the run of
 its figures above.
 
+Release 1.1 keeps release 1.0's grid, straps and clock trunk, and its ECO
+adds 206 cells in filler sites and seven sinks on one clock leaf. Its
+sign-off (run R29) gives the top 1.578% on VDD and 1.836% on VSS at the
+virus power, against 1.578% and 1.834% for release 1.0 in the same run, and
+1.781% and 2.067% with the slice fed at the M7 vias, against 2.4%. At 1.25
+times that power the sums are 2.226% and 2.584%, against 3%. Its timing
+after the ECO is +81.7 ps of setup at SS and +10.4 ps of hold at FF, and
++24.8 ps and +13.1 ps flat. No maps or repair listing were made for it.
+
 
 7 Not analysed
 ==============
