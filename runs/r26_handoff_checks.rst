@@ -24,7 +24,7 @@ worst setup and hold slack within 0.002 ps, against a bar of 1 ps.
 
 Two first attempts missed the bar. The flow's own extraction read the
 slice's func setup at SS as 27.054 ps against sign-off's 34.969 ps, so the
-hand-off now carries sign-off's extraction of each level. laypnr's timer
+hand-off now carries sign-off's extraction of each level. The router's timer
 missed sign-off's slack by 2.7 ps on the slice's layout and resolved the
 port references 1.6 to 1.8 ps apart, so the hand-off's timing sessions run
 in OpenROAD. The kit's clock gates pass no edge while SE is held 1 unless
