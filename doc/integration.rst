@@ -76,8 +76,8 @@ The files of each level are listed below.
        worst slack of its level, mode and corner within 1 ps (section 1.1).
    * - Constraints by mode
      - ``*.func.sdc``, ``*.shift.sdc`` of each level
-     - What the flow and sign-off read, as committed. They source a helper
-       of the sign-off command by its install path, so they cannot be read
+     - What the flow and sign-off read, as committed. They source the sign-off
+       command's SDC procedures by their install path, so they cannot be read
        on another machine.
    * - Check reports
      - ``sdc_check.txt`` of each level, ``view_readback_{SS,FF}.txt``
@@ -93,7 +93,7 @@ rectangles (checked on run R14's database).
 ----------------------------------
 
 The committed constraints count every port delay from the mean clock
-arrival at the level's own registers, and a helper of the sign-off command
+arrival at the level's own registers, and a procedure of the sign-off command
 picks the register nearest that mean as a reference pin while they are
 read. The hand-off constraints are written from the signed-off layout
 instead, one file for each mode and corner. The DEF, the corner's

@@ -19,7 +19,7 @@ set file [open $sdc]
 set text [read $file]
 close $file
 foreach {pattern what} {{(^|\n)\s*source\s} "sources a file" {reference_pin} "keeps a reference pin"
-                        {at_mean_arrival|mean_clock_arrival} "calls the sign-off helper" {/opt/} "names an install path"} {
+                        {at_mean_arrival|mean_clock_arrival} "calls a sign-off SDC procedure" {/opt/} "names an install path"} {
     if {[regexp $pattern $text]} {
         error "sdc check: $sdc $what"
     }

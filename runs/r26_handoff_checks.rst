@@ -15,8 +15,8 @@ decided it.
 1 Constraints by mode and corner
 --------------------------------
 
-Both levels' committed SDCs source the sign-off command's helper by its
-install path, so they cannot be read on another machine. Each level's
+Both levels' committed SDCs source the sign-off command's SDC procedures by
+their install path, so they cannot be read on another machine. Each level's
 constraints for each mode and corner are now written from the signed-off
 DEF, with every port reference resolved to a number. Read alone in a fresh
 session with the hand-off netlist and parasitics, every file gave sign-off's
