@@ -44,13 +44,15 @@ SIGNOFF_FLAGS ?=
 
 # Full sign-off of both levels, slice first, each on its rebuilt layout,
 # then the project's own checks on the final netlists and layouts. The own
-# checks run whatever the top's verdict, every one even when another fails,
-# and make fails if the top's sign-off or any of them does.
+# checks run whatever the top's verdict, every one even when another fails.
+# Release 1.1's ECO is then built from the rebuilt top and signed off in
+# its own configuration. make fails if any sign-off or own check does.
 signoff: views final-slice gds-slice views-slice
 	signoff run signoff/psb_slice.toml $(SIGNOFF_FLAGS)
 	$(MAKE) final-top gds-top
 	status=0; signoff run signoff/kiskadee_psb.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; exit $$status
 
 FINAL_NETLISTS = SCAN_SLICE_NETLIST=$(BUILD)/psb_slice/final.v \
                  SCAN_TOP_NETLIST=$(BUILD)/kiskadee_psb/final.v \

@@ -203,11 +203,30 @@ eco-own-checks: eco-top
 	if [ -n "$$failed" ]; then echo "eco own checks failed:$$failed"; exit 1; fi; \
 	echo "eco own checks: all passed"
 
-# Release 1.0 is rebuilt and signed off by make signoff first; this builds
-# the ECO from that rebuild, signs it off and runs the own checks on it.
+# Builds the ECO from release 1.0's rebuilt top, signs it off, draws its
+# drop maps and runs the own checks on it. make signoff ends with this.
 signoff-eco: views eco-sources eco-top gds-eco views-eco
 	status=0; signoff run signoff/kiskadee_psb_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) ir-maps-eco || status=1; \
 	$(MAKE) eco-own-checks || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Drop maps of the ECO top
+# ----------------------------------------------------------------------------
+
+# The ECO changes no strap or clock buffer, so release 1.1 has one map a rail,
+# drawn on the scale of release 1.0's maps from its own sign-off's ir run.
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/kiskadee_psb_eco
+ECO_MAP_RUN     ?= top_eco_ir
+
+.PHONY: ir-maps-eco
+ir-maps-eco:
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@for net in VDD VSS; do \
+	    $(IR_MAP) $(ECO_SIGNOFF_DIR)/ir/$$net.voltage.csv --def $(ECO_TOP_DIR)/final.def \
+	        --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --net $$net --scale $(TOP_MAP_SCALE) --limit 2.0 \
+	        --run $(ECO_MAP_RUN) --out $(ECO_TOP_DIR)/reports/top_eco_ir_$$net.png || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Views of the ECO top
