@@ -31,7 +31,9 @@ those of the files that the two sign-off runs read. The manifest marks the
 commit as modified, because the record of that run's figures had just been
 written into runs/signoff.csv of the checkout. In run R26 the target was
 run again on the layouts of run R24, with the checks of sections 1.1 and
-1.2. It rebuilt no layout stage and wrote 38 files.
+1.2. It rebuilt no layout stage and wrote 38 files. In run R31 the folders
+of both releases were built in one clean checkout after its sign-off runs,
+38 files each, with every check of sections 1.1 and 1.2 passing.
 
 The files of each level are listed below.
 
@@ -627,11 +629,11 @@ keep to the rules below.
 10 Releases
 ===========
 
-Release 1.0 is the design that ``make signoff`` rebuilds and signs off.
-Release 1.1 adds the ``SOURCE_ID`` register and its field in every drain
-header (Kiskadee-PSB Interface, sections 4.3 and 6.1). It is a functional
-ECO on release 1.0's routed top, built by ``make signoff-eco`` from that
-rebuild, and not a metal-only change, because release 1.0 has no spare
+Release 1.0 is the design that ``make signoff`` rebuilds and signs off
+first. Release 1.1 adds the ``SOURCE_ID`` register and its field in every
+drain header (Kiskadee-PSB Interface, sections 4.3 and 6.1). It is a
+functional ECO on release 1.0's routed top, built by ``make signoff-eco``
+from that rebuild, which ``make signoff`` runs next, and not a metal-only change, because release 1.0 has no spare
 cells. The slices are the same in both releases, byte for byte. The ECO
 adds cells in filler sites only, moves no cell of release 1.0, and adds
 delay cells on the data side of the top's hold ends that were under 10 ps

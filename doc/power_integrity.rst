@@ -411,7 +411,11 @@ virus power, against 1.578% and 1.834% for release 1.0 in the same run, and
 1.781% and 2.067% with the slice fed at the M7 vias, against 2.4%. At 1.25
 times that power the sums are 2.226% and 2.584%, against 3%. Its timing
 after the ECO is +81.7 ps of setup at SS and +10.4 ps of hold at FF, and
-+24.8 ps and +13.1 ps flat. No maps or repair listing were made for it.
++24.8 ps and +13.1 ps flat. Run R31 rebuilt it from a clean checkout with
+the same figures and drew its maps on the scale of release 1.0's
+(runs/r31_top_eco_ir_VDD.png and runs/r31_top_eco_ir_VSS.png, ``make
+ir-maps-eco``). The worst points lie where release 1.0's do. It has no
+repair listing, since it changes no strap, via or clock buffer.
 
 
 7 Not analysed

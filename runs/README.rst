@@ -43,4 +43,6 @@ R28    ECO trials, flow's timing      fc08ca7    final     +72.4     0         +
 R29    closing run, releases 1.0/1.1  5ff7bc7    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
        release 1.1 (ECO) in R29       1817116    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
 R30    release 1.1, release bars      1817116    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
+R31    one clean run, both releases   43e10c3    final     +82.1     0         +4.0 FF        n/a            0                  146,206 inst.
+       release 1.1 (ECO) in R31       43e10c3    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
