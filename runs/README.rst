@@ -5,8 +5,10 @@
 Runs
 ====
 
-Each run that decided something has a short record in this folder. The table
-below gives the stage each reached and its main figures. Figures are at the SS
+Each run that decided something has a short record in this folder. Runs
+R21 and R22 are recorded with R20, and the ECO half of R29 and the record
+run that followed it are in R29's record. The table below gives the stage
+each reached and its main figures. Figures are at the SS
 corner unless a record says otherwise.
 
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
