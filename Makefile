@@ -20,6 +20,7 @@ include flow/checks_final.mk
 include flow/ir.mk
 include flow/handoff.mk
 include flow/eco_top.mk
+include flow/grade_1100.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk

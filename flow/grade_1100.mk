@@ -1,0 +1,250 @@
+# ============================================================================
+# grade_1100.mk    The 1.1 GHz grade, sources to sign-off
+# ============================================================================
+
+# The grade is release 1.1's RTL and bench, implemented anew at a 0.909 ns
+# core clock. Everything it builds lies under its own root, in folders named
+# after the levels, so that the layout scripts find the slice's views there.
+# Its settings files source the release's and change only what they list,
+# and the release's own files and stages are never touched.
+GRADE_ROOT      := $(BUILD)/grade_1100
+GRADE_SRC       := $(GRADE_ROOT)/src
+GRADE_PATCHES   := eco/rtl.patch eco/bench.patch eco/model.patch grade_1100/bench.patch grade_1100/clock.patch
+GRADE_SLICE_DIR := $(GRADE_ROOT)/psb_slice
+GRADE_TOP_DIR   := $(GRADE_ROOT)/kiskadee_psb
+GRADE_SLICE_SDC := constraints/psb_slice_1100.func.sdc
+GRADE_TOP_SDC   := constraints/kiskadee_psb_1100.func.sdc
+GRADE_PERIOD    := 0.909
+GRADE_SIGNOFF   := $(BUILD)/signoff
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# rtl/ and tb/ with release 1.1's patches, then the grade's bench patch
+$(GRADE_ROOT)/src.stamp: FORCE
+	@mkdir -p $(GRADE_ROOT)
+	@$(STAMP) $@ $(ECO_BASE) $(GRADE_PATCHES)
+
+$(GRADE_SRC)/done: $(GRADE_ROOT)/src.stamp
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	    echo "grade: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+GRADE_SLICE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SLICE_RTL))
+GRADE_TOP_RTL   = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: grade-sources grade-bench
+grade-sources: $(GRADE_SRC)/done
+
+# The bench's twelve runs at the grade's period
+grade-bench: grade-sources $(GRADE_ROOT)/bench/runs.txt
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=designs/kiskadee_psb_1100.json \
+	    BENCH_BUILD=$(GRADE_ROOT)/bench BENCH_RUNS=$(GRADE_ROOT)/bench/runs.txt BENCH_PERIOD=$(GRADE_PERIOD)
+
+$(GRADE_ROOT)/bench/runs.txt: designs/kiskadee_psb_1100.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$<'))['bench']['plusargs']))" > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis at the grade's period
+# ----------------------------------------------------------------------------
+
+$(GRADE_SLICE_DIR)/synth.stamp: $(GRADE_SRC)/done FORCE
+	@mkdir -p $(GRADE_SLICE_DIR)
+	@$(STAMP) $@ $(GRADE_SLICE_RTL) $(SYNTH_SCRIPT) $(GRADE_SLICE_SDC)
+
+$(GRADE_SLICE_DIR)/synth.v: $(GRADE_SLICE_DIR)/synth.stamp
+	$(call synthesize,psb_slice,$(GRADE_SLICE_DIR)/synth,$@,$(GRADE_SLICE_SDC),,,,$(GRADE_SLICE_RTL))
+
+# The top is synthesized against the grade slice's slow view
+$(GRADE_TOP_DIR)/synth.stamp: $(GRADE_SRC)/done $(GRADE_SLICE_DIR)/psb_slice_SS.lib FORCE
+	@mkdir -p $(GRADE_TOP_DIR)
+	@$(STAMP) $@ $(GRADE_TOP_RTL) $(SYNTH_SCRIPT) $(GRADE_TOP_SDC) $(GRADE_SLICE_DIR)/psb_slice_SS.lib
+
+$(GRADE_TOP_DIR)/synth.v: $(GRADE_TOP_DIR)/synth.stamp
+	$(call synthesize,kiskadee_psb,$(GRADE_TOP_DIR)/synth,$@,$(GRADE_TOP_SDC),,views=$(GRADE_SLICE_DIR)/psb_slice_SS.lib,--blackbox psb_slice,$(GRADE_TOP_RTL))
+
+.PHONY: synth-slice-1100 synth-top-1100
+synth-slice-1100: $(GRADE_SLICE_DIR)/synth.v
+synth-top-1100:   $(GRADE_TOP_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Layout stage template
+# ----------------------------------------------------------------------------
+
+# $(call grade_step,LEVEL,NAME,SCRIPT,INPUT,SDC)
+define grade_step
+	@echo "layout: $(1) 1100 $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1)_1100 LEVEL_DIR=$(GRADE_ROOT)/$(1) BUILD_ROOT=$(GRADE_ROOT) FLOW_DIR=flow \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) \
+	STAGE_INPUT=$(4) SDC_FILE=$(5) $(6) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(3) \
+	    > $(GRADE_ROOT)/$(1)/logs/$(2).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(GRADE_ROOT)/$(1)/logs/$(2).log; echo "layout: $(1) 1100 $(2) failed"; exit 1; }; \
+	echo "layout: $(1) 1100 $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Both settings files are stamped whole, so a change to either redoes the
+# grade's stages from the first that reads it.
+GRADE_SETTINGS_psb_slice    := flow/psb_slice.cfg.tcl flow/psb_slice_1100.cfg.tcl
+GRADE_SETTINGS_kiskadee_psb := flow/kiskadee_psb.cfg.tcl flow/kiskadee_psb_1100.cfg.tcl flow/grid_top_1100.tcl
+
+# $(1) level, $(2) stage, $(3) database or netlist it starts from,
+# $(4) constraints, $(5) files that the level adds, $(6) flow script
+define grade_stage
+$(GRADE_ROOT)/$(1)/$(2).stamp: $(3) $(5) FORCE
+	@mkdir -p $(GRADE_ROOT)/$(1)/logs
+	@$(STAMP) $$@ $(3) $(4) $(5) $(GRADE_SETTINGS_$(1)) $(6) $(FLOW_COMMON) $(STAGE_TOOLS_$(2)) \
+	    -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_ROOT)/$(1)/$(2).odb: $(GRADE_ROOT)/$(1)/$(2).stamp
+	$$(call grade_step,$(1),$(2),$(6),$(3),$(4))
+endef
+
+grade_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+GRADE_SLICE_STAGES := $(LAYOUT_STAGES) 10_cts 11_groute 13_fill
+
+$(eval $(call grade_stage,psb_slice,1_floorplan,$(GRADE_SLICE_DIR)/synth.v,$(GRADE_SLICE_SDC),,flow/floorplan.tcl))
+$(foreach stage,$(wordlist 2,$(words $(GRADE_SLICE_STAGES)),$(GRADE_SLICE_STAGES)),$(eval $(call grade_stage,psb_slice,$(stage),$(GRADE_SLICE_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_SLICE_SDC),,$(call grade_script,$(stage)))))
+
+# Detailed route and the hold ECO in one recipe, as in the release
+$(GRADE_SLICE_DIR)/12_route.stamp: $(GRADE_SLICE_DIR)/11_groute.odb FORCE
+	@mkdir -p $(GRADE_SLICE_DIR)/logs
+	@$(STAMP) $@ $(GRADE_SLICE_DIR)/11_groute.odb $(GRADE_SLICE_SDC) $(GRADE_SETTINGS_psb_slice) flow/route.tcl \
+	    $(FLOW_COMMON) $(STAGE_TOOLS_12_route) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_SLICE_DIR)/12_route.odb: $(GRADE_SLICE_DIR)/12_route.stamp
+	$(call grade_step,psb_slice,12_route,flow/route.tcl,$(GRADE_SLICE_DIR)/11_groute.odb,$(GRADE_SLICE_SDC))
+	$(call grade_step,psb_slice,12_eco,flow/eco.tcl,$(GRADE_SLICE_DIR)/12_route.odb,$(GRADE_SLICE_SDC))
+
+$(GRADE_SLICE_DIR)/final.stamp: $(GRADE_SLICE_DIR)/13_fill.odb FORCE
+	@$(STAMP) $@ $(GRADE_SLICE_DIR)/13_fill.odb $(GRADE_SLICE_SDC) $(GRADE_SETTINGS_psb_slice) flow/final.tcl \
+	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_SLICE_DIR)/final.odb: $(GRADE_SLICE_DIR)/final.stamp
+	$(call grade_step,psb_slice,final,flow/final.tcl,$(GRADE_SLICE_DIR)/13_fill.odb,$(GRADE_SLICE_SDC))
+
+$(GRADE_SLICE_DIR)/final.def $(GRADE_SLICE_DIR)/final.v $(GRADE_SLICE_DIR)/final.spef: $(GRADE_SLICE_DIR)/final.odb
+
+$(GRADE_SLICE_DIR)/final_gds.stamp: $(GRADE_SLICE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(GRADE_SLICE_DIR)/final.def flow/gds.py flow/settings.py $(GRADE_SETTINGS_psb_slice) \
+	    -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_SLICE_DIR)/final.gds: $(GRADE_SLICE_DIR)/final_gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(GRADE_SLICE_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --settings flow/psb_slice_1100.cfg.tcl --out $@ > $(GRADE_SLICE_DIR)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(GRADE_SLICE_DIR)/logs/gds.log; exit 1; }
+	@tail -n 3 $(GRADE_SLICE_DIR)/logs/gds.log
+
+# Views for the top, each in a session of its own
+$(GRADE_SLICE_DIR)/views_%.stamp: $(GRADE_SLICE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(GRADE_SLICE_DIR)/final.odb $(GRADE_SLICE_DIR)/final.spef $(GRADE_SLICE_SDC) flow/views.tcl \
+	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$*
+
+$(GRADE_SLICE_DIR)/psb_slice_%.lib: $(GRADE_SLICE_DIR)/views_%.stamp
+	$(call grade_step,psb_slice,views_$*,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=$*)
+
+$(GRADE_SLICE_DIR)/psb_slice.lef: $(GRADE_SLICE_DIR)/views_abstract.stamp
+	$(call grade_step,psb_slice,views_abstract,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=abstract)
+
+.PRECIOUS: $(GRADE_SLICE_DIR)/views_%.stamp $(GRADE_SLICE_DIR)/psb_slice_%.lib
+
+GRADE_SLICE_VIEWS := $(GRADE_SLICE_DIR)/psb_slice.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_SLICE_DIR)/psb_slice_$(corner).lib)
+
+$(GRADE_SLICE_DIR)/reports/final.png: $(GRADE_SLICE_DIR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(GRADE_SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(GRADE_ROOT) \
+	LAYOUT_DEF=$(GRADE_SLICE_DIR)/final.def PICTURE=$@ \
+	$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl \
+	    > $(GRADE_SLICE_DIR)/logs/final_picture.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(GRADE_SLICE_DIR)/logs/final_picture.log; exit 1; }
+
+.PHONY: place-slice-1100 cts-slice-1100 final-slice-1100 gds-slice-1100 views-slice-1100
+place-slice-1100: $(GRADE_SLICE_DIR)/9_dplace.odb
+cts-slice-1100:   $(GRADE_SLICE_DIR)/10_cts.odb
+final-slice-1100: $(GRADE_SLICE_DIR)/final.odb $(GRADE_SLICE_DIR)/reports/final.png
+gds-slice-1100:   $(GRADE_SLICE_DIR)/final.gds
+views-slice-1100: $(GRADE_SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+GRADE_TOP_PLACE_VIEWS := $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/psb_slice_SS.lib
+
+$(eval $(call grade_stage,kiskadee_psb,1_floorplan,$(GRADE_TOP_DIR)/synth.v,$(GRADE_TOP_SDC),$(GRADE_TOP_PLACE_VIEWS),flow/floorplan.tcl))
+$(foreach stage,$(wordlist 2,9,$(LAYOUT_STAGES)),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_TOP_PLACE_VIEWS),$(call grade_script,$(stage)))))
+$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_SLICE_VIEWS),$(call grade_script,$(stage)))))
+
+$(GRADE_TOP_DIR)/final.stamp: $(GRADE_TOP_DIR)/13_fill_top.odb $(GRADE_SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $(GRADE_TOP_DIR)/13_fill_top.odb $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) $(GRADE_SETTINGS_kiskadee_psb) \
+	    flow/final_top.tcl flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_TOP_DIR)/final.odb: $(GRADE_TOP_DIR)/final.stamp
+	$(call grade_step,kiskadee_psb,final,flow/final_top.tcl,$(GRADE_TOP_DIR)/13_fill_top.odb,$(GRADE_TOP_SDC))
+
+$(GRADE_TOP_DIR)/final.def $(GRADE_TOP_DIR)/final.v $(GRADE_TOP_DIR)/final.spef: $(GRADE_TOP_DIR)/final.odb
+
+$(GRADE_TOP_DIR)/final_gds.stamp: $(GRADE_TOP_DIR)/final.odb $(GRADE_SLICE_DIR)/final.gds FORCE
+	@$(STAMP) $@ $(GRADE_TOP_DIR)/final.def $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/final.gds \
+	    flow/gds.py flow/settings.py $(GRADE_SETTINGS_kiskadee_psb) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_TOP_DIR)/final.gds: $(GRADE_TOP_DIR)/final_gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(GRADE_TOP_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --settings flow/kiskadee_psb_1100.cfg.tcl --block $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/final.gds \
+	    --out $@ > $(GRADE_TOP_DIR)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(GRADE_TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -n 3 $(GRADE_TOP_DIR)/logs/gds.log
+
+$(GRADE_TOP_DIR)/reports/final.png: $(GRADE_TOP_DIR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(GRADE_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(GRADE_ROOT) \
+	LAYOUT_DEF=$(GRADE_TOP_DIR)/final.def PICTURE=$@ \
+	$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl \
+	    > $(GRADE_TOP_DIR)/logs/final_picture.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(GRADE_TOP_DIR)/logs/final_picture.log; exit 1; }
+
+# Abstract and timing views for the die, one corner a session
+$(GRADE_TOP_DIR)/views_%.stamp: $(GRADE_TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(GRADE_TOP_DIR)/final.odb $(GRADE_TOP_DIR)/final.spef $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) \
+	    flow/views.tcl flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$*
+
+$(GRADE_TOP_DIR)/kiskadee_psb_%.lib: $(GRADE_TOP_DIR)/views_%.stamp
+	$(call grade_step,kiskadee_psb,views_$*,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=$*)
+
+$(GRADE_TOP_DIR)/kiskadee_psb.lef: $(GRADE_TOP_DIR)/views_abstract.stamp
+	$(call grade_step,kiskadee_psb,views_abstract,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=abstract)
+
+.PRECIOUS: $(GRADE_TOP_DIR)/views_%.stamp $(GRADE_TOP_DIR)/kiskadee_psb_%.lib
+
+.PHONY: place-top-1100 cts-top-1100 groute-top-1100 final-top-1100 gds-top-1100 views-top-1100
+place-top-1100:  $(GRADE_TOP_DIR)/9_dplace.odb
+cts-top-1100:    $(GRADE_TOP_DIR)/10_cts_top.odb
+groute-top-1100: $(GRADE_TOP_DIR)/11_groute_top.odb
+final-top-1100:  $(GRADE_TOP_DIR)/final.odb $(GRADE_TOP_DIR)/reports/final.png
+gds-top-1100:    $(GRADE_TOP_DIR)/final.gds
+views-top-1100:  $(GRADE_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_TOP_DIR)/kiskadee_psb_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the slice signed off before the top. make fails if
+# either sign-off does.
+.PHONY: signoff-1100
+signoff-1100: views grade-sources final-slice-1100 gds-slice-1100 views-slice-1100
+	signoff run signoff/psb_slice_1100.toml $(SIGNOFF_FLAGS)
+	$(MAKE) final-top-1100 gds-top-1100 views-top-1100
+	signoff run signoff/kiskadee_psb_1100.toml $(SIGNOFF_FLAGS)
