@@ -78,17 +78,18 @@ synth-top-1100:   $(GRADE_TOP_DIR)/synth.v
 # Layout stage template
 # ----------------------------------------------------------------------------
 
-# $(call grade_step,LEVEL,NAME,SCRIPT,INPUT,SDC)
+# $(call grade_step,LEVEL,DIR,NAME,SCRIPT,INPUT,SDC,MORE VARIABLES)
 define grade_step
-	@echo "layout: $(1) 1100 $(2)"
+	@echo "layout: $(1) 1100 $(3)"
+	@mkdir -p $(2)/logs
 	@start=$$(date +%s); \
-	LEVEL=$(1)_1100 LEVEL_DIR=$(GRADE_ROOT)/$(1) BUILD_ROOT=$(GRADE_ROOT) FLOW_DIR=flow \
+	LEVEL=$(1)_1100 LEVEL_DIR=$(2) BUILD_ROOT=$(GRADE_ROOT) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) \
-	STAGE_INPUT=$(4) SDC_FILE=$(5) $(6) \
-	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(3) \
-	    > $(GRADE_ROOT)/$(1)/logs/$(2).log 2>&1 \
-	    || { rm -f $@; tail -n 40 $(GRADE_ROOT)/$(1)/logs/$(2).log; echo "layout: $(1) 1100 $(2) failed"; exit 1; }; \
-	echo "layout: $(1) 1100 $(2) done in $$(( $$(date +%s) - start )) s"
+	STAGE_INPUT=$(5) SDC_FILE=$(6) $(7) \
+	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(4) \
+	    > $(2)/logs/$(3).log 2>&1 \
+	    || { rm -f $@; tail -n 40 $(2)/logs/$(3).log; echo "layout: $(1) 1100 $(3) failed"; exit 1; }; \
+	echo "layout: $(1) 1100 $(3) done in $$(( $$(date +%s) - start )) s"
 endef
 
 # Both settings files are stamped whole, so a change to either redoes the
@@ -96,16 +97,22 @@ endef
 GRADE_SETTINGS_psb_slice    := flow/psb_slice.cfg.tcl flow/psb_slice_1100.cfg.tcl
 GRADE_SETTINGS_kiskadee_psb := flow/kiskadee_psb.cfg.tcl flow/kiskadee_psb_1100.cfg.tcl flow/grid_top_1100.tcl
 
+# The top's stages up to its routed and extracted database lie in a folder
+# of their own. Its hold repair then writes the top's final folder.
+GRADE_TOP_ROUTE_DIR := $(GRADE_ROOT)/kiskadee_psb_route
+GRADE_DIR_psb_slice    := $(GRADE_SLICE_DIR)
+GRADE_DIR_kiskadee_psb := $(GRADE_TOP_ROUTE_DIR)
+
 # $(1) level, $(2) stage, $(3) database or netlist it starts from,
 # $(4) constraints, $(5) files that the level adds, $(6) flow script
 define grade_stage
-$(GRADE_ROOT)/$(1)/$(2).stamp: $(3) $(5) FORCE
-	@mkdir -p $(GRADE_ROOT)/$(1)/logs
+$(GRADE_DIR_$(1))/$(2).stamp: $(3) $(5) FORCE
+	@mkdir -p $(GRADE_DIR_$(1))/logs
 	@$(STAMP) $$@ $(3) $(4) $(5) $(GRADE_SETTINGS_$(1)) $(6) $(FLOW_COMMON) $(STAGE_TOOLS_$(2)) \
 	    -- PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(GRADE_ROOT)/$(1)/$(2).odb: $(GRADE_ROOT)/$(1)/$(2).stamp
-	$$(call grade_step,$(1),$(2),$(6),$(3),$(4))
+$(GRADE_DIR_$(1))/$(2).odb: $(GRADE_DIR_$(1))/$(2).stamp
+	$$(call grade_step,$(1),$(GRADE_DIR_$(1)),$(2),$(6),$(3),$(4))
 endef
 
 grade_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -126,15 +133,15 @@ $(GRADE_SLICE_DIR)/12_route.stamp: $(GRADE_SLICE_DIR)/11_groute.odb FORCE
 	    $(FLOW_COMMON) $(STAGE_TOOLS_12_route) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(GRADE_SLICE_DIR)/12_route.odb: $(GRADE_SLICE_DIR)/12_route.stamp
-	$(call grade_step,psb_slice,12_route,flow/route.tcl,$(GRADE_SLICE_DIR)/11_groute.odb,$(GRADE_SLICE_SDC))
-	$(call grade_step,psb_slice,12_eco,flow/eco.tcl,$(GRADE_SLICE_DIR)/12_route.odb,$(GRADE_SLICE_SDC))
+	$(call grade_step,psb_slice,$(GRADE_SLICE_DIR),12_route,flow/route.tcl,$(GRADE_SLICE_DIR)/11_groute.odb,$(GRADE_SLICE_SDC))
+	$(call grade_step,psb_slice,$(GRADE_SLICE_DIR),12_eco,flow/eco.tcl,$(GRADE_SLICE_DIR)/12_route.odb,$(GRADE_SLICE_SDC))
 
 $(GRADE_SLICE_DIR)/final.stamp: $(GRADE_SLICE_DIR)/13_fill.odb FORCE
 	@$(STAMP) $@ $(GRADE_SLICE_DIR)/13_fill.odb $(GRADE_SLICE_SDC) $(GRADE_SETTINGS_psb_slice) flow/final.tcl \
 	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(GRADE_SLICE_DIR)/final.odb: $(GRADE_SLICE_DIR)/final.stamp
-	$(call grade_step,psb_slice,final,flow/final.tcl,$(GRADE_SLICE_DIR)/13_fill.odb,$(GRADE_SLICE_SDC))
+	$(call grade_step,psb_slice,$(GRADE_SLICE_DIR),final,flow/final.tcl,$(GRADE_SLICE_DIR)/13_fill.odb,$(GRADE_SLICE_SDC))
 
 $(GRADE_SLICE_DIR)/final.def $(GRADE_SLICE_DIR)/final.v $(GRADE_SLICE_DIR)/final.spef: $(GRADE_SLICE_DIR)/final.odb
 
@@ -154,10 +161,10 @@ $(GRADE_SLICE_DIR)/views_%.stamp: $(GRADE_SLICE_DIR)/final.odb FORCE
 	    flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$*
 
 $(GRADE_SLICE_DIR)/psb_slice_%.lib: $(GRADE_SLICE_DIR)/views_%.stamp
-	$(call grade_step,psb_slice,views_$*,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=$*)
+	$(call grade_step,psb_slice,$(GRADE_SLICE_DIR),views_$*,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=$*)
 
 $(GRADE_SLICE_DIR)/psb_slice.lef: $(GRADE_SLICE_DIR)/views_abstract.stamp
-	$(call grade_step,psb_slice,views_abstract,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=abstract)
+	$(call grade_step,psb_slice,$(GRADE_SLICE_DIR),views_abstract,flow/views.tcl,,$(GRADE_SLICE_SDC),VIEW=abstract)
 
 .PRECIOUS: $(GRADE_SLICE_DIR)/views_%.stamp $(GRADE_SLICE_DIR)/psb_slice_%.lib
 
@@ -185,15 +192,74 @@ views-slice-1100: $(GRADE_SLICE_VIEWS)
 GRADE_TOP_PLACE_VIEWS := $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/psb_slice_SS.lib
 
 $(eval $(call grade_stage,kiskadee_psb,1_floorplan,$(GRADE_TOP_DIR)/synth.v,$(GRADE_TOP_SDC),$(GRADE_TOP_PLACE_VIEWS),flow/floorplan.tcl))
-$(foreach stage,$(wordlist 2,9,$(LAYOUT_STAGES)),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_TOP_PLACE_VIEWS),$(call grade_script,$(stage)))))
-$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_SLICE_VIEWS),$(call grade_script,$(stage)))))
+$(foreach stage,$(wordlist 2,9,$(LAYOUT_STAGES)),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_ROUTE_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_TOP_PLACE_VIEWS),$(call grade_script,$(stage)))))
+$(foreach stage,$(TOP_BACKEND_STAGES),$(eval $(call grade_stage,kiskadee_psb,$(stage),$(GRADE_TOP_ROUTE_DIR)/$(PREVIOUS_$(stage)).odb,$(GRADE_TOP_SDC),$(GRADE_SLICE_VIEWS),$(call grade_script,$(stage)))))
 
-$(GRADE_TOP_DIR)/final.stamp: $(GRADE_TOP_DIR)/13_fill_top.odb $(GRADE_SLICE_VIEWS) FORCE
+# Routed database and parasitics before the hold repair
+$(GRADE_TOP_ROUTE_DIR)/final.stamp: $(GRADE_TOP_ROUTE_DIR)/13_fill_top.odb $(GRADE_SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $(GRADE_TOP_ROUTE_DIR)/13_fill_top.odb $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) \
+	    $(GRADE_SETTINGS_kiskadee_psb) flow/final_top.tcl flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) \
+	    -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_TOP_ROUTE_DIR)/final.odb: $(GRADE_TOP_ROUTE_DIR)/final.stamp
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_ROUTE_DIR),final,flow/final_top.tcl,$(GRADE_TOP_ROUTE_DIR)/13_fill_top.odb,$(GRADE_TOP_SDC))
+
+$(GRADE_TOP_ROUTE_DIR)/final.spef: $(GRADE_TOP_ROUTE_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Top hold repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The tree's repair takes hold to the flow's margin at every corner. The
+# ends still under 10 ps at FF after route get delay cells on their data
+# side, in filler sites, with release 1.1's hold stage and its settings
+# (goal, margin over sign-off's reading, cell and step), in each mode,
+# unless setup has no room for them.
+GRADE_HOLD_TOOLS = flow/eco_hold.tcl flow/eco_hold_ends.tcl flow/eco_place.tcl flow/kiskadee_psb_eco.cfg.tcl \
+                   flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) $(GRADE_SETTINGS_kiskadee_psb)
+GRADE_HOLD_SDC_func  := $(GRADE_TOP_SDC)
+GRADE_HOLD_SDC_shift := constraints/kiskadee_psb.shift.sdc
+
+$(GRADE_TOP_DIR)/reports/hold_%.stamp: $(GRADE_TOP_ROUTE_DIR)/final.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GRADE_TOP_ROUTE_DIR)/final.odb $(GRADE_TOP_ROUTE_DIR)/final.spef $(GRADE_HOLD_SDC_$*) \
+	    $(GRADE_SLICE_VIEWS) $(GRADE_HOLD_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_TOP_DIR)/reports/hold_%.txt: $(GRADE_TOP_DIR)/reports/hold_%.stamp
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),hold_ends_$*,flow/eco_hold_ends.tcl,,$(GRADE_HOLD_SDC_$*),ECO_HOLD_DB=$(GRADE_TOP_ROUTE_DIR)/final.odb ECO_HOLD_SPEF=$(GRADE_TOP_ROUTE_DIR)/final.spef ECO_HOLD_LIST=$@)
+	@grep "^hold ends" $(GRADE_TOP_DIR)/logs/hold_ends_$*.log
+
+.PRECIOUS: $(GRADE_TOP_DIR)/reports/hold_%.stamp $(GRADE_TOP_DIR)/reports/hold_%.txt
+
+GRADE_HOLD_ENDS  = $(GRADE_TOP_DIR)/reports/hold_func.txt $(GRADE_TOP_DIR)/reports/hold_shift.txt
+GRADE_HOLD_LISTS = $(GRADE_HOLD_ENDS:.txt=.kept.txt)
+
+# Ends whose functional setup at SS has no room for their delay cells are
+# left out, and listed in hold_left_out.txt
+$(GRADE_TOP_DIR)/reports/hold_filter.stamp: $(GRADE_HOLD_ENDS) FORCE
+	@$(STAMP) $@ $(GRADE_TOP_ROUTE_DIR)/final.odb $(GRADE_TOP_ROUTE_DIR)/final.spef $(GRADE_HOLD_ENDS) \
+	    $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) flow/hold_filter_1100.tcl $(GRADE_HOLD_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_HOLD_LISTS) &: $(GRADE_TOP_DIR)/reports/hold_filter.stamp
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),hold_filter,flow/hold_filter_1100.tcl,,$(GRADE_TOP_SDC),ECO_HOLD_DB=$(GRADE_TOP_ROUTE_DIR)/final.odb ECO_HOLD_SPEF=$(GRADE_TOP_ROUTE_DIR)/final.spef HOLD_FILTER_LISTS="$(foreach list,$(GRADE_HOLD_ENDS),$(list) $(list:.txt=.kept.txt))" HOLD_FILTER_REPORT=$(GRADE_TOP_DIR)/reports/hold_left_out.txt)
+	@grep "^hold filter" $(GRADE_TOP_DIR)/logs/hold_filter.log
+
+# Saved under the fill stage's name, which the final stage reads
+$(GRADE_TOP_DIR)/13_fill_top.stamp: $(GRADE_HOLD_LISTS) FORCE
+	@$(STAMP) $@ $(GRADE_TOP_ROUTE_DIR)/final.odb $(GRADE_TOP_ROUTE_DIR)/final.spef $(GRADE_HOLD_LISTS) \
+	    $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) $(GRADE_HOLD_TOOLS) -- PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(GRADE_TOP_DIR)/13_fill_top.odb: $(GRADE_TOP_DIR)/13_fill_top.stamp
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),hold,flow/eco_hold.tcl,,$(GRADE_TOP_SDC),ECO_HOLD_DB=$(GRADE_TOP_ROUTE_DIR)/final.odb ECO_HOLD_SPEF=$(GRADE_TOP_ROUTE_DIR)/final.spef ECO_HOLD_LISTS="$(GRADE_HOLD_LISTS)")
+
+# Final database and parasitics of the grade's top, and its scan records
+$(GRADE_TOP_DIR)/final.stamp: $(GRADE_TOP_DIR)/13_fill_top.odb FORCE
 	@$(STAMP) $@ $(GRADE_TOP_DIR)/13_fill_top.odb $(GRADE_TOP_SDC) $(GRADE_SLICE_VIEWS) $(GRADE_SETTINGS_kiskadee_psb) \
 	    flow/final_top.tcl flow/corners.tcl flow/corners_top.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(GRADE_TOP_DIR)/final.odb: $(GRADE_TOP_DIR)/final.stamp
-	$(call grade_step,kiskadee_psb,final,flow/final_top.tcl,$(GRADE_TOP_DIR)/13_fill_top.odb,$(GRADE_TOP_SDC))
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),final,flow/final_top.tcl,$(GRADE_TOP_DIR)/13_fill_top.odb,$(GRADE_TOP_SDC))
+	cp $(GRADE_TOP_ROUTE_DIR)/chains.json $(GRADE_TOP_ROUTE_DIR)/scan_ports.tsv $(GRADE_TOP_DIR)/
 
 $(GRADE_TOP_DIR)/final.def $(GRADE_TOP_DIR)/final.v $(GRADE_TOP_DIR)/final.spef: $(GRADE_TOP_DIR)/final.odb
 
@@ -222,17 +288,18 @@ $(GRADE_TOP_DIR)/views_%.stamp: $(GRADE_TOP_DIR)/final.odb FORCE
 	    flow/views.tcl flow/corners.tcl $(FLOW_COMMON) -- PLATFORM_DIR=$(PLATFORM_DIR) VIEW=$*
 
 $(GRADE_TOP_DIR)/kiskadee_psb_%.lib: $(GRADE_TOP_DIR)/views_%.stamp
-	$(call grade_step,kiskadee_psb,views_$*,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=$*)
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),views_$*,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=$*)
 
 $(GRADE_TOP_DIR)/kiskadee_psb.lef: $(GRADE_TOP_DIR)/views_abstract.stamp
-	$(call grade_step,kiskadee_psb,views_abstract,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=abstract)
+	$(call grade_step,kiskadee_psb,$(GRADE_TOP_DIR),views_abstract,flow/views.tcl,,$(GRADE_TOP_SDC),VIEW=abstract)
 
 .PRECIOUS: $(GRADE_TOP_DIR)/views_%.stamp $(GRADE_TOP_DIR)/kiskadee_psb_%.lib
 
-.PHONY: place-top-1100 cts-top-1100 groute-top-1100 final-top-1100 gds-top-1100 views-top-1100
-place-top-1100:  $(GRADE_TOP_DIR)/9_dplace.odb
-cts-top-1100:    $(GRADE_TOP_DIR)/10_cts_top.odb
-groute-top-1100: $(GRADE_TOP_DIR)/11_groute_top.odb
+.PHONY: place-top-1100 cts-top-1100 groute-top-1100 route-top-1100 final-top-1100 gds-top-1100 views-top-1100
+place-top-1100:  $(GRADE_TOP_ROUTE_DIR)/9_dplace.odb
+cts-top-1100:    $(GRADE_TOP_ROUTE_DIR)/10_cts_top.odb
+groute-top-1100: $(GRADE_TOP_ROUTE_DIR)/11_groute_top.odb
+route-top-1100:  $(GRADE_TOP_ROUTE_DIR)/final.odb
 final-top-1100:  $(GRADE_TOP_DIR)/final.odb $(GRADE_TOP_DIR)/reports/final.png
 gds-top-1100:    $(GRADE_TOP_DIR)/final.gds
 views-top-1100:  $(GRADE_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_TOP_DIR)/kiskadee_psb_$(corner).lib)
