@@ -21,6 +21,7 @@ include flow/ir.mk
 include flow/handoff.mk
 include flow/eco_top.mk
 include flow/grade_1100.mk
+include flow/grade_1100_checks.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tb/slice/slice.mk

@@ -178,7 +178,17 @@ $(GRADE_SLICE_DIR)/reports/final.png: $(GRADE_SLICE_DIR)/final.odb scripts/layou
 	    > $(GRADE_SLICE_DIR)/logs/final_picture.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(GRADE_SLICE_DIR)/logs/final_picture.log; exit 1; }
 
-.PHONY: place-slice-1100 cts-slice-1100 final-slice-1100 gds-slice-1100 views-slice-1100
+# Floorplan and scan targets of the placed slice
+$(GRADE_SLICE_DIR)/reports/check_floorplan.txt: $(GRADE_SLICE_DIR)/9_dplace.odb scripts/check_floorplan.py $(GRADE_SETTINGS_psb_slice)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/psb_slice_1100.cfg.tcl --level-dir $(GRADE_SLICE_DIR) \
+	    --def $(GRADE_SLICE_DIR)/9_dplace.def --platform $(PLATFORM_DIR) > $@.tmp \
+	    || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+.PHONY: place-slice-1100 cts-slice-1100 final-slice-1100 gds-slice-1100 views-slice-1100 check-slice-1100
+check-slice-1100: $(GRADE_SLICE_DIR)/reports/check_floorplan.txt
 place-slice-1100: $(GRADE_SLICE_DIR)/9_dplace.odb
 cts-slice-1100:   $(GRADE_SLICE_DIR)/10_cts.odb
 final-slice-1100: $(GRADE_SLICE_DIR)/final.odb $(GRADE_SLICE_DIR)/reports/final.png
@@ -308,10 +318,33 @@ views-top-1100:  $(GRADE_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNE
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the slice signed off before the top. make fails if
-# either sign-off does.
+# Both levels to GDS, the slice signed off before the top, then the slice
+# fed at the top's M7 vias, the drop maps and the own checks, which run
+# whatever the top's verdict. make fails if any sign-off or check does.
 .PHONY: signoff-1100
 signoff-1100: views grade-sources final-slice-1100 gds-slice-1100 views-slice-1100
 	signoff run signoff/psb_slice_1100.toml $(SIGNOFF_FLAGS)
 	$(MAKE) final-top-1100 gds-top-1100 views-top-1100
-	signoff run signoff/kiskadee_psb_1100.toml $(SIGNOFF_FLAGS)
+	status=0; signoff run signoff/kiskadee_psb_1100.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) ir-feed-slice-1100 || status=1; \
+	$(MAKE) ir-maps-1100 || status=1; \
+	$(MAKE) -k grade-own-checks || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+
+# Each level's map from its own sign-off run, on release 1.0's colour
+# scales, with the grade's limits marked. The top's grid has its third M7
+# set from the first build on, so its map is also the map before any repair.
+.PHONY: ir-maps-1100
+ir-maps-1100:
+	@mkdir -p $(GRADE_ROOT)/reports
+	@for net in VDD VSS; do \
+	    $(IR_MAP) $(GRADE_SIGNOFF)/psb_slice_1100/ir/$$net.voltage.csv --def $(GRADE_SLICE_DIR)/final.def \
+	        --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --net $$net --scale $(SLICE_MAP_SCALE) --limit 0.3 \
+	        --run slice_1100_ir --out $(GRADE_ROOT)/reports/slice_1100_ir_$$net.png || exit 1; \
+	    $(IR_MAP) $(GRADE_SIGNOFF)/kiskadee_psb_1100/ir/$$net.voltage.csv --def $(GRADE_TOP_DIR)/final.def \
+	        --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --net $$net --scale $(TOP_MAP_SCALE) --limit 2.1 \
+	        --run top_1100_ir --out $(GRADE_ROOT)/reports/top_1100_ir_$$net.png || exit 1; \
+	done

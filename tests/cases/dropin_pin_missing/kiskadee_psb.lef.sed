@@ -1,0 +1,2 @@
+# No mbist_done
+/^  PIN mbist_done$/,/^  END mbist_done$/d
