@@ -41,6 +41,12 @@ ADJUST = re.compile(rf"^\s+({NUMBER})\s+({NUMBER})(?: [\^v])?\s+"
                     r"|clock reconvergence pessimism|library (?:setup|hold|recovery|removal) time)$")
 TOTAL = re.compile(rf"^\s+({NUMBER})\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))$")
 
+# The timer's warning ahead of the paths when two asynchronous clocks have no
+# common period within its search, as 0.909 ns and 1.25 ns have. Their
+# crossings are bounded by set_max_delay alone, so no path depends on it.
+PREAMBLE = re.compile(r"^\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.$")
+preamble_seen = set()
+
 
 def read_paths(path):
     """Every path of one report, as headers, notes and lines in order."""
@@ -59,6 +65,9 @@ def read_paths(path):
                 raise Failed(f"{where}: new path before the slack of the path at line {current['line']}")
             current = {"line": number, "where": where, "headers": {}, "notes": {}, "lines": []}
             paths.append(current)
+        if current is None and PREAMBLE.match(text.strip()):
+            preamble_seen.add(text.strip())
+            continue
         if current is None:
             raise Failed(f"{where}: line outside any path: {text.strip()}")
         if header:
@@ -272,6 +281,8 @@ def main():
         print(f"worst_paths: FAIL {error}", file=sys.stderr)
         return 1
 
+    for warning in sorted(preamble_seen):
+        blocks += textwrap.wrap(f"The reports open with the timer's warning {warning}", 76) + [""]
     print("\n".join(blocks).rstrip())
     return 0
 
