@@ -46,7 +46,9 @@ STAGE_SECTIONS_8_scan_stitch := Scan Placement "Routing layers"
 STAGE_SECTIONS_9_dplace      := Placement "Routing layers"
 STAGE_TOOLS_1_floorplan   := flow/floorplan.py
 STAGE_TOOLS_2_pins        := flow/pins.py
-STAGE_TOOLS_5_grid        := $(wildcard flow/grid_*.tcl)
+# A speed grade's own grid file is stamped by the grade's stages alone, so
+# that the release stages keep their inputs
+STAGE_TOOLS_5_grid        := $(filter-out %_1100.tcl,$(wildcard flow/grid_*.tcl))
 STAGE_TOOLS_8_scan_stitch := flow/scan_order.py
 
 # ----------------------------------------------------------------------------
