@@ -5,16 +5,35 @@
 HANDOFF_RUN     ?= unrecorded
 HANDOFF_RELEASE ?= 1.0
 
-# Top build folder of each release. Release 1.1 is an ECO of the top alone,
-# with the same file names and constraints in a folder of its own.
+# Top build folder of each release, under the release's root. Release 1.1 is
+# an ECO of the top alone, with the same file names and constraints in a
+# folder of its own.
 HANDOFF_TOP_1.0 := kiskadee_psb
 HANDOFF_TOP_1.1 := kiskadee_psb_eco
-HANDOFF_TOP     := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
-HANDOFF_TOP_DIR := $(BUILD)/$(HANDOFF_TOP)
-HANDOFF_DIR     ?= $(BUILD)/handoff$(if $(filter-out 1.0,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+HANDOFF_TOP_2.0 := kiskadee_psb
 
-SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice
-TOP_SIGNOFF_DIR   := $(BUILD)/signoff/$(HANDOFF_TOP)
+# Release 2.0 is the 1.1 GHz grade, with both levels built anew under a root
+# of their own. Its settings, func constraints and sign-off reports carry the
+# grade's suffix, and shift mode keeps the release constraints.
+HANDOFF_ROOT_2.0   := $(BUILD)/grade_1100
+HANDOFF_SUFFIX_2.0 := _1100
+
+HANDOFF_TOP       := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
+HANDOFF_ROOT      := $(or $(HANDOFF_ROOT_$(HANDOFF_RELEASE)),$(BUILD))
+HANDOFF_SUFFIX    := $(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
+HANDOFF_SLICE_DIR := $(HANDOFF_ROOT)/psb_slice
+HANDOFF_TOP_DIR   := $(HANDOFF_ROOT)/$(HANDOFF_TOP)
+HANDOFF_DIR       ?= $(BUILD)/handoff$(if $(filter-out 1.0,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+
+SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice$(HANDOFF_SUFFIX)
+TOP_SIGNOFF_DIR   := $(BUILD)/signoff/$(HANDOFF_TOP)$(HANDOFF_SUFFIX)
+
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_DIR)/psb_slice.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SLICE_DIR)/psb_slice_$(corner).lib)
+
+# The die's core clock runs at the release's period, as its top func
+# constraints set it
+HANDOFF_CORE_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' \
+                          constraints/kiskadee_psb$(HANDOFF_SUFFIX).func.sdc)
 
 HANDOFF_MODES    := func shift
 READBACK_CORNERS := SS FF
@@ -49,8 +68,12 @@ $(TOP_DIR)/kiskadee_psb.lef: $(TOP_DIR)/views_abstract.stamp
 .PHONY: views-top
 views-top: $(TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/kiskadee_psb_$(corner).lib)
 
-# Release 1.0 builds its top here. Any later release takes the files of its
-# top folder as they stand, and a missing one stops the hand-off.
+# Release 1.0 builds both levels here, and release 1.1 the slice that it
+# shares with 1.0. A later release takes the files of its own folders as they
+# stand, and a missing one stops the hand-off.
+ifeq ($(HANDOFF_SLICE_DIR),$(SLICE_DIR))
+HANDOFF_SLICE_BUILD := final-slice gds-slice views-slice
+endif
 ifeq ($(HANDOFF_TOP_DIR),$(TOP_DIR))
 HANDOFF_TOP_BUILD := final-top gds-top views-top
 endif
@@ -61,9 +84,9 @@ endif
 
 # The hand-off holds only a level whose sign-off passed on the very DEF that
 # is handed off, and takes the parasitics that sign-off extracted from it.
-$(SLICE_DIR)/handoff/signoff.tsv: $(SLICE_SIGNOFF_DIR)/report.json $(SLICE_DIR)/final.def scripts/handoff_signoff.py
+$(HANDOFF_SLICE_DIR)/handoff/signoff.tsv: $(SLICE_SIGNOFF_DIR)/report.json $(HANDOFF_SLICE_DIR)/final.def scripts/handoff_signoff.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(SLICE_DIR)/final.def --out $@
+	$(PYTHON) scripts/handoff_signoff.py --report $< --def $(HANDOFF_SLICE_DIR)/final.def --out $@
 
 $(HANDOFF_TOP_DIR)/handoff/signoff.tsv: $(TOP_SIGNOFF_DIR)/report.json $(HANDOFF_TOP_DIR)/final.def scripts/handoff_signoff.py
 	@mkdir -p $(@D)
@@ -96,16 +119,17 @@ $(GATE_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
 
 # Each level's constraints for each mode and corner, read as sign-off reads
 # them and written out with every port reference resolved to a number, so
-# that nothing outside the file is sourced.
+# that nothing outside the file is sourced. A release's suffix names its
+# settings and its func constraints.
 # $(call handoff_sdc_rules,LEVEL,LEVEL_DIR,SIGNOFF_DIR,EXTRA_INPUTS)
 define handoff_sdc_rules
 $(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) flow/handoff_sdc.tcl \
-        flow/common.tcl flow/corners.tcl $(4) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+        flow/common.tcl flow/corners.tcl $(4) constraints/$(1)$(HANDOFF_SUFFIX).func.sdc constraints/$(1).shift.sdc
 	@mkdir -p $$(@D)
 	@mode=$$(word 1,$$(subst ., ,$$*)); corner=$$(word 2,$$(subst ., ,$$*)); \
 	echo "handoff sdc: $(1) $$$$mode $$$$corner"; \
-	LEVEL=$(1) LEVEL_DIR=$(2) BUILD_ROOT=$(BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1).$$$$mode.sdc \
+	LEVEL=$(1)$(HANDOFF_SUFFIX) LEVEL_DIR=$(2) BUILD_ROOT=$(HANDOFF_ROOT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1)$$(if $$(filter func.%,$$*),$(HANDOFF_SUFFIX)).$$$$mode.sdc \
 	MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/SS.spef GATE_LIB_DIR=$(GATE_LIB_DIR) \
 	OUT=$$@ ARRIVALS=$(2)/handoff/arrivals.$$*.tsv \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
@@ -113,44 +137,44 @@ $(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) fl
 	    || { rm -f $$@; tail -n 20 $(2)/handoff/write.$$*.log; exit 1; }
 endef
 
-$(eval $(call handoff_sdc_rules,psb_slice,$(SLICE_DIR),$(SLICE_SIGNOFF_DIR),))
-$(eval $(call handoff_sdc_rules,kiskadee_psb,$(HANDOFF_TOP_DIR),$(TOP_SIGNOFF_DIR),$(TOP_VIEWS)))
+$(eval $(call handoff_sdc_rules,psb_slice,$(HANDOFF_SLICE_DIR),$(SLICE_SIGNOFF_DIR),))
+$(eval $(call handoff_sdc_rules,kiskadee_psb,$(HANDOFF_TOP_DIR),$(TOP_SIGNOFF_DIR),$(HANDOFF_SLICE_VIEWS)))
 
 SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),psb_slice.$(mode).$(corner).sdc))
 TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner).sdc))
 
 .PHONY: handoff-sdc
-handoff-sdc: $(addprefix $(SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(TOP_SDCS))
+handoff-sdc: $(addprefix $(HANDOFF_SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(TOP_SDCS))
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
 
 # Each file lists as the folder's name, then the build file that it copies
-SLICE_HANDOFF = psb_slice.lef:$(SLICE_ABSTRACT) \
-                $(foreach corner,$(VIEW_CORNERS),psb_slice_$(corner).lib:$(SLICE_DIR)/psb_slice_$(corner).lib) \
-                psb_slice.v:$(SLICE_DIR)/final.v psb_slice.spef:$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
-                psb_slice.odb:$(SLICE_DIR)/final.odb psb_slice.def:$(SLICE_DIR)/final.def \
-                psb_slice.gds:$(SLICE_DIR)/final.gds \
-                psb_slice.func.sdc:constraints/psb_slice.func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
-                $(foreach file,$(SLICE_SDCS),$(file):$(SLICE_DIR)/handoff/$(file))
+SLICE_HANDOFF = psb_slice.lef:$(HANDOFF_SLICE_DIR)/psb_slice.lef \
+                $(foreach corner,$(VIEW_CORNERS),psb_slice_$(corner).lib:$(HANDOFF_SLICE_DIR)/psb_slice_$(corner).lib) \
+                psb_slice.v:$(HANDOFF_SLICE_DIR)/final.v psb_slice.spef:$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
+                psb_slice.odb:$(HANDOFF_SLICE_DIR)/final.odb psb_slice.def:$(HANDOFF_SLICE_DIR)/final.def \
+                psb_slice.gds:$(HANDOFF_SLICE_DIR)/final.gds \
+                psb_slice.func.sdc:constraints/psb_slice$(HANDOFF_SUFFIX).func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
+                $(foreach file,$(SLICE_SDCS),$(file):$(HANDOFF_SLICE_DIR)/handoff/$(file))
 
 TOP_HANDOFF   = kiskadee_psb.lef:$(HANDOFF_TOP_DIR)/kiskadee_psb.lef \
                 $(foreach corner,$(VIEW_CORNERS),kiskadee_psb_$(corner).lib:$(HANDOFF_TOP_DIR)/kiskadee_psb_$(corner).lib) \
                 kiskadee_psb.v:$(HANDOFF_TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
                 kiskadee_psb.odb:$(HANDOFF_TOP_DIR)/final.odb kiskadee_psb.def:$(HANDOFF_TOP_DIR)/final.def \
                 kiskadee_psb.gds:$(HANDOFF_TOP_DIR)/final.gds \
-                kiskadee_psb.func.sdc:constraints/kiskadee_psb.func.sdc \
+                kiskadee_psb.func.sdc:constraints/kiskadee_psb$(HANDOFF_SUFFIX).func.sdc \
                 kiskadee_psb.shift.sdc:constraints/kiskadee_psb.shift.sdc \
                 $(foreach file,$(TOP_SDCS),$(file):$(HANDOFF_TOP_DIR)/handoff/$(file))
 
 # Check reports that join the folder once the checks have passed
-SLICE_REPORTS = sdc_check.txt:$(SLICE_DIR)/handoff/sdc_check.txt
+SLICE_REPORTS = sdc_check.txt:$(HANDOFF_SLICE_DIR)/handoff/sdc_check.txt
 TOP_REPORTS   = sdc_check.txt:$(HANDOFF_TOP_DIR)/handoff/sdc_check.txt \
                 $(foreach corner,$(READBACK_CORNERS),view_readback_$(corner).txt:$(HANDOFF_TOP_DIR)/handoff/view_readback_$(corner).txt)
 
 .PHONY: handoff
-handoff: final-slice gds-slice views-slice $(HANDOFF_TOP_BUILD) handoff-sdc
+handoff: $(HANDOFF_SLICE_BUILD) $(HANDOFF_TOP_BUILD) handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/psb_slice $(HANDOFF_DIR)/kiskadee_psb
 	@for item in $(SLICE_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
@@ -171,7 +195,7 @@ handoff: final-slice gds-slice views-slice $(HANDOFF_TOP_BUILD) handoff-sdc
 # fails if any of them misses.
 # $(call sdc_check,LEVEL,BUILD_DIR,MODE,CORNER,SDC,REPORT,LOG,PORT_SLACK)
 define sdc_check
-	LEVEL=$(1) LEVEL_DIR=$(HANDOFF_DIR)/$(1) BUILD_ROOT=$(HANDOFF_DIR) FLOW_DIR=flow \
+	LEVEL=$(1)$(HANDOFF_SUFFIX) LEVEL_DIR=$(HANDOFF_DIR)/$(1) BUILD_ROOT=$(HANDOFF_DIR) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=$(5) \
 	MODE=$(3) CORNER=$(4) GATE_LIB_DIR=$(GATE_LIB_DIR) REPORT=$(6) PORT_SLACK=$(8) \
 	SIGNOFF_SETUP_NS=$$(awk -v mode=$(3) -v corner=$(4) '$$1 == mode && $$2 == corner { print $$3 }' $(2)/handoff/signoff.tsv) \
@@ -183,7 +207,7 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNER
                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),kiskadee_psb.$(mode).$(corner)))
 
 .PHONY: handoff-sdc-check
-handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(HANDOFF_TOP_DIR)/handoff/signoff.tsv $(GATE_LIBS)
+handoff-sdc-check: $(HANDOFF_SLICE_DIR)/handoff/signoff.tsv $(HANDOFF_TOP_DIR)/handoff/signoff.tsv $(GATE_LIBS)
 	@for file in $(foreach item,$(SLICE_HANDOFF),psb_slice/$(firstword $(subst :, ,$(item)))) \
 	    $(foreach item,$(TOP_HANDOFF),kiskadee_psb/$(firstword $(subst :, ,$(item)))); do \
 	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff-sdc-check: $(HANDOFF_DIR)/$$file is missing; run make handoff"; exit 1; }; \
@@ -191,13 +215,13 @@ handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(HANDOFF_TOP_DIR)/handoff/s
 	@failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
 	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%.*}; corner=$${rest#*.}; \
-	    case $$level in psb_slice) dir=$(SLICE_DIR);; *) dir=$(HANDOFF_TOP_DIR);; esac; \
+	    case $$level in psb_slice) dir=$(HANDOFF_SLICE_DIR);; *) dir=$(HANDOFF_TOP_DIR);; esac; \
 	    rm -f $$dir/handoff/check.$$mode.$$corner.txt; \
-	    if $(call sdc_check,$$level,$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log,$$dir/handoff/ports.$$mode.$$corner.tsv); \
+	    if $(call sdc_check,$${level},$$dir,$$mode,$$corner,$(HANDOFF_DIR)/$$level/$$check.sdc,$$dir/handoff/check.$$mode.$$corner.txt,$$dir/handoff/check.$$mode.$$corner.log,$$dir/handoff/ports.$$mode.$$corner.tsv); \
 	    then tail -n 2 $$dir/handoff/check.$$mode.$$corner.txt; \
 	    else grep -E '^sdc check:|^Error' $$dir/handoff/check.$$mode.$$corner.log | tail -n 4; failed="$$failed $$check"; fi; \
 	done; \
-	for dir in $(SLICE_DIR) $(HANDOFF_TOP_DIR); do \
+	for dir in $(HANDOFF_SLICE_DIR) $(HANDOFF_TOP_DIR); do \
 	    { echo "# Generated by make handoff-sdc-check: each hand-off SDC against sign-off, 1 ps allowed"; \
 	      head -n 1 $$dir/handoff/check.func.SS.txt 2>/dev/null; \
 	      for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -216,8 +240,9 @@ handoff-sdc-check: $(SLICE_DIR)/handoff/signoff.tsv $(HANDOFF_TOP_DIR)/handoff/s
 # func SDC above. A view that does not load or has lost an arc fails.
 # $(call view_readback,VIEW_ROOT,CORNER,REPORT,LOG)
 define view_readback
-	LEVEL=kiskadee_psb LEVEL_DIR=$(1)/kiskadee_psb BUILD_ROOT=$(1) FLOW_DIR=flow \
+	LEVEL=kiskadee_psb$(HANDOFF_SUFFIX) LEVEL_DIR=$(1)/kiskadee_psb BUILD_ROOT=$(1) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) CORNER=$(2) \
+	CORE_PERIOD_PS=$(HANDOFF_CORE_PERIOD) \
 	WRAPPER=flow/die_wrapper.v REPORT=$(3) \
 	FLAT_PORTS=$(HANDOFF_TOP_DIR)/handoff/ports.func.$(2).tsv \
 	FLAT_ARRIVALS=$(HANDOFF_TOP_DIR)/handoff/arrivals.func.$(2).tsv \
@@ -262,7 +287,7 @@ endef
 # The SDC cases edit a slice SDC, func at SS, whose check takes a minute
 handoff-case-sdc-%:
 	$(PYTHON) scripts/handoff_case.py tests/cases/$* $(HANDOFF_DIR)/psb_slice $(HANDOFF_CASE_DIR)/$*
-	$(call sdc_check,psb_slice,$(SLICE_DIR),func,SS,$(HANDOFF_CASE_DIR)/$*/psb_slice.func.SS.sdc,$(HANDOFF_CASE_DIR)/$*/check.txt,$(HANDOFF_CASE_DIR)/$*/check.log,$(HANDOFF_CASE_DIR)/$*/ports.tsv) \
+	$(call sdc_check,psb_slice,$(HANDOFF_SLICE_DIR),func,SS,$(HANDOFF_CASE_DIR)/$*/psb_slice.func.SS.sdc,$(HANDOFF_CASE_DIR)/$*/check.txt,$(HANDOFF_CASE_DIR)/$*/check.log,$(HANDOFF_CASE_DIR)/$*/ports.tsv) \
 	    || { grep -E '^sdc check:|^Error' $(HANDOFF_CASE_DIR)/$*/check.log; exit 1; }
 
 # The view cases edit a copy of the top's views, read back at SS

@@ -10,8 +10,8 @@ set mode     $::env(MODE)
 set handoff  $::env(BUILD_ROOT)
 set gate_dir $::env(GATE_LIB_DIR)
 set sdc      $::env(SDC_FILE)
-set spef     $handoff/$level/$level.spef
-set netlist  $handoff/$level/$level.v
+set spef     $handoff/$design_name/$design_name.spef
+set netlist  $handoff/$design_name/$design_name.v
 set limit_ps 1.0
 
 # The file must stand alone
@@ -34,7 +34,7 @@ foreach file [block_lefs] {
     read_lef $file
 }
 read_verilog $netlist
-link_design $level
+link_design $design_name
 
 foreach file [corner_libraries $corner] {
     set copy $gate_dir/[file tail $file]
@@ -91,7 +91,7 @@ foreach {side check} {max setup min hold} {
     if {$result ne "match"} {
         incr missed
     }
-    set line [format "%-12s %-6s %-6s %-6s %12.3f %12.3f %+9.3f  %s" $level $mode $corner $check $slack $signoff $diff $result]
+    set line [format "%-12s %-6s %-6s %-6s %12.3f %12.3f %+9.3f  %s" $design_name $mode $corner $check $slack $signoff $diff $result]
     puts $report $line
     puts "sdc check: $line"
 }
@@ -113,4 +113,4 @@ if {[info exists ::env(PORT_SLACK)]} {
 if {$missed} {
     error "sdc check: $sdc differs from sign-off by more than $limit_ps ps in $missed checks"
 }
-puts "sdc check: $level $mode $corner matches sign-off within $limit_ps ps"
+puts "sdc check: $design_name $mode $corner matches sign-off within $limit_ps ps"

@@ -6,6 +6,11 @@ source $::env(FLOW_DIR)/common.tcl
 
 set corner   $::env(CORNER)
 set view_dir $::env(BUILD_ROOT)/$design_name
+set period   $::env(CORE_PERIOD_PS)
+
+if {![string is double -strict $period] || $period <= 0} {
+    error "view readback: no core clock period in CORE_PERIOD_PS"
+}
 
 # ----------------------------------------------------------------------------
 # Views
@@ -35,7 +40,7 @@ puts "view readback: abstract $abstract"
 
 # The die's clocks stay ideal, so the view's clock tree arcs put the block's
 # registers at the die's edge, from which the budgets count.
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
