@@ -499,3 +499,117 @@ takes the flops. The first two left with the credit bound. The Interface
 now admits any value written within the window, in write order, counts the
 bounds as "at or after", and gives the figure for both lane counts, and the
 specification names chain 0.
+
+
+3 The 1.1 GHz grade
+===================
+
+The plan's section on the 1.1 GHz grade (release 2.0) was reviewed once by
+reading the requirements, the whole plan, the grade's locked limits and
+release 1.0's run records, which gave findings G1 to G5. Findings G6 to G8
+come from the grade's first bench runs and layouts, and W1 and C1 from the
+review of each bench patch by an engineer who did not write it. The table
+gives each finding with its failing case, its severity, the fix or the
+reason for none, and the run that covers it (section 18 of the
+specification gives the grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - G1
+     - The workload's 176 updates a tile take 160 ns at 0.909 ns, faster
+       than the fill link's 170 ns a tile, so the fill link bounds the rate
+       at about 941 rows a kcycle and the 2,500-cycle window prints 1,000
+       only from the lead built in warm-up.
+     - serious
+     - A grade patch of the bench sends ceil(176 / period_ns) updates a
+       tile, at least 176: 194 at 0.909 ns, 176 at 1.0 ns.
+     - Grade workload run: 2,500 rows in 2,500 cycles, fill link 1,785
+       flits and drain link 1,661 flits in 1,818 NoC cycles, 1,000 rows a
+       kcycle (run R32)
+   * - G2
+     - An RTL change that adds an adder stage keeps the function, spacing
+       and throughput but moves write-back past the 10-cycle bound.
+     - serious
+     - Any RTL change keeps both fixed latencies and asserts the bound. No
+       RTL change was needed: synthesis at 0.909 ns met the clock.
+     - Sign-off slack of both grade levels on release 1.1's RTL: slice
+       +43.1 ps, top +17.6 ps at SS (run R32)
+   * - G3
+     - Scaled by 10%, the top's VSS drop of release 1.0 is 2.02% against
+       2.1%, where one grid has moved by 0.2 points between builds.
+     - serious
+     - A third M7 set over the west leg from the first build, and a goal
+       of 1.9% in the grade's configuration. The macro views keep their
+       energy per access.
+     - Grade top sign-off: 1.56% VDD and 1.89% VSS, against 2.1% and the
+       1.9% goal (run R32)
+   * - G4
+     - Hold to +10 ps and more SLVT use up the 3,294 instances left under
+       130,000 plus 15% in release 1.0.
+     - serious
+     - Delay cells after route only on the ends still under 10 ps at FF
+       (147 ends). The tree's own repair kept the release's 10 ps margin,
+       not the plan's 0 ps, since the count stays inside its tolerance.
+     - Own instance count, 147,812 (+13.7%), and SLVT 4.4% of the whole
+       design (run R32)
+   * - G5
+     - Rebuilding both trees moves the clock insertion that the die
+       balances its registers to.
+     - serious
+     - The drop-in check holds the views' insertion of ``clk`` and
+       ``noc_clk`` at SS, TT and FF to release 1.1's within 10 ps, and
+       every pin to its place. Open for the falling edge of ``clk``.
+     - ``make check-dropin-1100``: every pin and every rising-edge figure
+       within 10 ps; ``clk`` min fall +15.0 ps at SS and +12.2 ps at TT
+       (run R32)
+   * - G6
+     - At 0.909 ns four locked runs failed with ``upd_ready`` high while
+       ``rst_n`` is low. The bench's clock rounded its 454.5 ps half period
+       at every edge, ran at 0.910 ns and drifted 0.75 ns from the edge
+       times at which the bench places its reset edges, so a reset fell on
+       a clock edge.
+     - serious
+     - A grade patch of the bench puts each clock edge on the picosecond
+       nearest its ideal time. Every run at 1.0 ns is unchanged.
+     - All twelve runs at 0.909 ns, and at 1.0 ns identical to release 1.1
+       (run R32)
+   * - G7
+     - The hold stage put a delay cell on ``u_spine.skid_offset[7]``, an
+       update input end with 23 ps of setup, and took it to -0.2 ps.
+     - serious
+     - The hold ends are filtered: an end keeps its cells only where its
+       setup at SS covers them and 10 ps more.
+     - Grade top: one end left out, hold +11.9 ps at FF and setup
+       +17.6 ps at SS in sign-off (run R32)
+   * - G8
+     - One BIST register placed above slice 0 joined the spine's clock tap
+       there. The tap's tree reached it through 150 um, was balanced at
+       160 ps instead of 88 ps, and the taps' balance raised the core tree
+       by 4.5 ps.
+     - minor
+     - Placement bands for the BIST's registers were tried twice. Both
+       mended that tap but moved the views' insertion 15 to 25 ps from
+       release 1.1's, so neither was kept.
+     - Own clock check: ``clk`` skew 32.0 ps and latency 551.0 ps at SS
+       against 30 and 550 ps, open (run R32)
+   * - W1
+     - The workload patch gave 141 updates a tile at 1.25 ns, which ran
+       out inside the window (958 rows a kcycle).
+     - minor
+     - The count stays at 176 for any period over 1.0 ns.
+     - Workload runs at 0.8, 0.833, 0.909, 1.0 and 1.25 ns, all 1,000 rows a
+       kcycle (run R32)
+   * - C1
+     - The clock patch rounded edge ties by floating-point error, giving
+       908 and 910 ps cycles, and its edge count lacked an explicit
+       lifetime, a new warning in both simulators.
+     - minor
+     - Ties round up every time, and the count is declared static.
+     - All twelve runs at 0.909 ns, rise to rise exactly 909 ps (run R32)
