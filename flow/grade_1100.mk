@@ -348,3 +348,17 @@ ir-maps-1100:
 	        --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --net $$net --scale $(TOP_MAP_SCALE) --limit 2.1 \
 	        --run top_1100_ir --out $(GRADE_ROOT)/reports/top_1100_ir_$$net.png || exit 1; \
 	done
+
+# Supply wiring and clock buffers of the grade's top against release 1.1's,
+# which lists the grade's third M7 set over the west leg
+GRADE_LISTING       = runs/r33_top_1100_listing.txt
+GRADE_LISTING_WORDS = --before $(ECO_TOP_DIR)/final.def --after $(GRADE_TOP_DIR)/final.def --lef $(TECH_LEF) \
+                      --title "r33_top_1100_listing.txt    Supply wiring and clock buffers, grade against release 1.1"
+
+.PHONY: repair-listing-1100 repair-listing-1100-check
+repair-listing-1100:
+	$(REPAIR_LISTING) $(GRADE_LISTING_WORDS) --out $(GRADE_LISTING)
+
+repair-listing-1100-check:
+	$(REPAIR_LISTING) $(GRADE_LISTING_WORDS) --check $(GRADE_LISTING)
+

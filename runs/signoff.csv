@@ -18,6 +18,25 @@ kiskadee_psb,setup_slack_ns,0.082126
 kiskadee_psb,synth_cells,23097
 kiskadee_psb,timed_endpoints,43298
 kiskadee_psb,wire_length_um,926854
+kiskadee_psb_1100,bench_cycles,4709
+kiskadee_psb_1100,bench_lanes,8
+kiskadee_psb_1100,bench_rows_per_kcycle,1000
+kiskadee_psb_1100,bench_virus_end_ns,3375
+kiskadee_psb_1100,bench_virus_start_ns,1103
+kiskadee_psb_1100,cell_area_um2,7208.48
+kiskadee_psb_1100,core_area_um2,115919
+kiskadee_psb_1100,die_area_um2,116657
+kiskadee_psb_1100,excepted_endpoints,116
+kiskadee_psb_1100,exceptions,13
+kiskadee_psb_1100,hold_slack_ns,0.01186
+kiskadee_psb_1100,max_delays_ns,0.909
+kiskadee_psb_1100,period_ns,0.909
+kiskadee_psb_1100,power_mw,216.675
+kiskadee_psb_1100,row_rate,1000
+kiskadee_psb_1100,setup_slack_ns,0.017639
+kiskadee_psb_1100,synth_cells,23133
+kiskadee_psb_1100,timed_endpoints,43326
+kiskadee_psb_1100,wire_length_um,933459
 kiskadee_psb_eco,bench_cycles,4276
 kiskadee_psb_eco,bench_lanes,8
 kiskadee_psb_eco,bench_rows_per_kcycle,1000
@@ -54,3 +73,20 @@ psb_slice,setup_slack_ns,0.034969
 psb_slice,synth_cells,14446
 psb_slice,timed_endpoints,16044
 psb_slice,wire_length_um,146290
+psb_slice_1100,bench_cycles,4709
+psb_slice_1100,bench_lanes,8
+psb_slice_1100,bench_rows_per_kcycle,1000
+psb_slice_1100,bench_virus_end_ns,3375
+psb_slice_1100,bench_virus_start_ns,1103
+psb_slice_1100,cell_area_um2,2767.62
+psb_slice_1100,core_area_um2,8181.09
+psb_slice_1100,die_area_um2,8396.99
+psb_slice_1100,excepted_endpoints,0
+psb_slice_1100,exceptions,2
+psb_slice_1100,hold_slack_ns,0.012401
+psb_slice_1100,period_ns,0.909
+psb_slice_1100,power_mw,37.9851
+psb_slice_1100,setup_slack_ns,0.043133
+psb_slice_1100,synth_cells,14639
+psb_slice_1100,timed_endpoints,16044
+psb_slice_1100,wire_length_um,148905
