@@ -418,7 +418,65 @@ ir-maps-eco``). The worst points lie where release 1.0's do. It has no
 repair listing, since it changes no strap, via or clock buffer.
 
 
-7 Not analysed
+7 The 1.1 GHz grade
+===================
+
+The grade (release 2.0) keeps release 1.0's bumps, feed points, slice grid
+and the top's grid, and adds a third set of M7 straps over the west leg,
+nine on each net at a 10.8 um pitch, half way between the core set and the
+leg's own (runs/r33_top_1100_listing.txt, ``make repair-listing-1100``,
+against release 1.1's top). Its drop limits are 0.3% for the slice and
+2.1% for the top, with the top aimed at 1.9% (specification, section
+18.2). The macro power views keep release 1.0's energy per access, so under
+the grade's virus a ``fakeregfile_128x64`` draws 2.77 mW and a
+``fakeregfile_64x64`` 1.31 mW on average (sign-off's per-instance figures,
+leakage included, against 1.25 mW in release 1.1). The figures below are from the
+grade's sign-off runs R32 and R33 at the virus power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Analysis
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - slice, from ideal M6 pins
+     - 0.253%
+     - 0.239%
+     - 0.3%
+     - R33
+   * - slice fed at the top's M7 vias
+     - 0.269%
+     - 0.263%
+     - 0.3%
+     - R33
+   * - top
+     - 1.564%
+     - 1.893%
+     - 2.1% (1.9% goal)
+     - R32
+   * - slice and top together
+     - 1.833%
+     - 2.156%
+     - 2.4%
+     - R32 and R33
+
+At 1.25 times the virus power the sums are 2.29% and 2.70%, against 3%.
+The slice draws 37.99 mW and the whole top 216.7 mW under the virus,
+against 34.45 mW and 199.2 mW in release 1.1. The top's worst points lie
+where release 1.0's do: VDD at (48.14, 319.95) by the drain FIFO's read
+clock buffers, and VSS at (72.36, 302.40) by the fill FIFO's. Release
+1.0's 1.834% on VSS, scaled by the grade's 10% to 2.02%, is 6% above the
+grade's figure with the third set. No build of the grade without it was
+analysed. The maps are
+runs/r32_top_1100_ir_VDD.png, runs/r32_top_1100_ir_VSS.png and
+runs/r33_slice_1100_ir_{VDD,VSS}.png (``make ir-maps-1100``). The top's
+first grid already holds the third set, so its map is also the map before
+any repair, and no repair followed.
+
+8 Not analysed
 ==============
 
 Sign-off judges the static drop at the virus power and nothing else of the

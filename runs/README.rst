@@ -49,4 +49,5 @@ R31    one clean run, both releases   43e10c3    final     +82.1     0         +
        release 1.1 (ECO) in R31       43e10c3    final     +81.7     0         +10.4 FF       n/a            0                  146,412 inst.
 R32    1.1 GHz grade, first build     6258571    final     +43.1     0         +12.4 FF       4              0                  20,935 slice
        grade top, first sign-off      4d1b2c6    final     +17.6     0         +11.9 FF       18             0                  147,812 inst.
+R33    grade sign-off, record         5906293    final     +17.6     0         +11.9 FF       n/a            0                  147,812 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
