@@ -2,8 +2,9 @@
 # grade_1100_checks.mk    Own checks on the 1.1 GHz grade's layouts
 # ============================================================================
 
-# The checks build no layout. They read the layouts, views and sign-off
-# reports that signoff-1100 leaves, and a missing file fails its check.
+# The checks build no layout of the grade. They read the layouts, views and
+# sign-off reports that signoff-1100 leaves, and a missing file fails its
+# check. The drop-in check builds release 1.1's views, its reference.
 # Another pair of layouts can be named, such as release 1.1's for a trial.
 GRADE_CHECK_DIR       ?= $(GRADE_ROOT)/checks
 GRADE_CHECK_SLICE_DIR ?= $(GRADE_SLICE_DIR)
@@ -194,7 +195,11 @@ DROPIN_LIMIT_PS    = 10
 DROPIN_FILES       = kiskadee_psb.lef $(foreach corner,$(VIEW_CORNERS),kiskadee_psb_$(corner).lib)
 DROPIN_WORDS       = --design kiskadee_psb --corners $(VIEW_CORNERS) --clocks clk noc_clk --limit-ps $(DROPIN_LIMIT_PS)
 
-check-dropin-1100:
+# Release 1.1's abstract and views are the reference, so make builds them
+# here when they are its own, as make signoff does, however long it takes.
+DROPIN_RELEASE_BUILD = $(if $(filter $(ECO_TOP_DIR),$(DROPIN_RELEASE_DIR)),views-eco)
+
+check-dropin-1100: $(DROPIN_RELEASE_BUILD)
 	$(CHECK_DROPIN) $(DROPIN_WORDS) --grade $(DROPIN_GRADE_DIR) --release $(DROPIN_RELEASE_DIR)
 
 # Each case edits copies of release 1.1's files with its sed or awk scripts,
@@ -226,7 +231,7 @@ define dropin_passes
 endef
 
 check-dropin-cases: CHECK_DIR = $(GRADE_CHECK_DIR)
-check-dropin-cases:
+check-dropin-cases: $(DROPIN_RELEASE_BUILD)
 	@if [ -z "$(DROPIN_CASES)" ]; then echo "check-dropin-cases: no case found"; exit 1; fi
 	$(call dropin_passes,dropin_release_itself,check-dropin-1100 DROPIN_GRADE_DIR=$(DROPIN_RELEASE_DIR))
 	$(foreach case,$(DROPIN_PASSING),$(call dropin_passes,$(case),dropin-case-$(case)))
