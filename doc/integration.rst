@@ -221,7 +221,9 @@ timing views as a black box in a minimal die, a netlist that instantiates
 name. The ports are timed against the budgets, drivers and loads of section
 3 and the clocks of section 4, with 30 ps (``clk``) and 25 ps (``noc_clk``)
 of setup uncertainty and 8 ps of hold uncertainty, and with ``scan_mode``,
-``scan_en`` and ``scan_clk`` held at 0. The die's clocks are ideal, so the
+``scan_en`` and ``scan_clk`` held at 0. ``clk`` runs at the release's core
+period as its top's func constraints set it, 1.0 ns in releases 1.0 and 1.1
+and 0.909 ns in release 2.0. The die's clocks are ideal, so the
 view's clock tree arcs put the block's registers at the die's clock edge.
 The check fails if a view does not load, if a budgeted port or a clock has
 lost its arcs, or if a port misses its budget. It failed, as it must, on a
@@ -412,15 +414,56 @@ earliest and 22 ps at the latest ``clk`` register at SS.
 1.3 Later releases
 ------------------
 
-Release 1.1 will be an ECO of the top alone, whose layout, views and
-sign-off report lie in ``build/kiskadee_psb_eco`` and
-``build/signoff/kiskadee_psb_eco`` under the same file names, with the same
-constraints. ``make handoff HANDOFF_RELEASE=1.1`` writes its folder into
-``build/handoff-1.1`` with the same constraints and checks. It takes the
-top's files as they stand, and stops if one is missing or if the sign-off
-report is not a PASS on that DEF. The slice is that of release 1.0. The
-default release is 1.0. Release 1.1 does not exist yet, so this has not
-been run.
+``make handoff HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=2.0`` writes the
+folder of a later release with the same file names, constraints by mode and
+corner, checks and manifest as release 1.0. Release 1.0 rebuilds both
+levels in the target, and release 1.1 the slice that it shares with release
+1.0. A later release takes the files of its own folders as they stand, and
+the target stops if one is missing or if a level's sign-off report is not a
+PASS on the DEF that is copied. The default release is 1.0. The table lists
+the folders and inputs of each release. Every release reads
+``LEVEL.shift.sdc`` in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 27 19 18
+
+   * - Release
+     - Layouts and views
+     - Sign-off reports
+     - Func constraints, settings
+     - Hand-off folder
+   * - 1.0
+     - ``build/psb_slice``, ``build/kiskadee_psb``
+     - ``build/signoff/psb_slice``, ``build/signoff/kiskadee_psb``
+     - ``LEVEL.func.sdc``, ``LEVEL.cfg.tcl``
+     - ``build/handoff``
+   * - 1.1
+     - ``build/psb_slice``, ``build/kiskadee_psb_eco``
+     - ``build/signoff/psb_slice``, ``build/signoff/kiskadee_psb_eco``
+     - ``LEVEL.func.sdc``, ``LEVEL.cfg.tcl``
+     - ``build/handoff-1.1``
+   * - 2.0
+     - ``build/grade_1100/psb_slice``, ``build/grade_1100/kiskadee_psb``
+     - ``build/signoff/psb_slice_1100``, ``build/signoff/kiskadee_psb_1100``
+     - ``LEVEL_1100.func.sdc``, ``LEVEL_1100.cfg.tcl``
+     - ``build/handoff-2.0``
+
+Release 1.1 is an ECO of the top alone, with release 1.0's slice and
+constraints. Its folder was built in run R31 (section 1).
+
+Release 2.0 is the 1.1 GHz grade (Kiskadee-PSB Specification, The 1.1 GHz
+grade). ``make signoff-1100`` builds both of its levels anew under
+``build/grade_1100`` and signs them off, and the hand-off only reads them.
+Its constraints by mode and corner are written with the grade's settings and
+func constraints, and the top's with the grade's slice views. Each is
+checked against the grade's sign-off figures. The folder keeps the release
+names, so ``psb_slice.func.sdc`` and ``kiskadee_psb.func.sdc`` there are
+copies of the grade's func constraints, with ``clk`` at 0.909 ns. The
+read-back of section 1.2 times the grade's top views at that period, with
+the same budgets, uncertainties and ``noc_clk`` as the other releases.
+Release 2.0's folder has not been built, because neither level's sign-off
+report is a PASS yet. The target stops at each level's sign-off record.
 
 2 Outline, pins and layers
 ==========================
@@ -546,6 +589,32 @@ registers that talk to the block to that insertion.
 The targets and their derivation are in the Kiskadee-PSB Specification,
 Top clock trees.
 
+Release 2.0's views give the insertion below at the same smallest input
+slew (run R33). Every rising-edge figure lies within 10 ps of release
+1.1's, which the die balances its registers to. The least ``clk``
+insertion of the falling edge lies 15 ps later at SS and 12 ps at TT
+(Kiskadee-PSB Design Review, finding G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock, release 2.0
+     - Corner
+     - Least insertion
+     - Most insertion
+     - Own target
+   * - ``clk``
+     - SS / TT / FF
+     - 489 / 366 / 292 ps
+     - 558 / 415 / 335 ps
+     - 550 ps at SS, skew 30 ps
+   * - ``noc_clk``
+     - SS / TT / FF
+     - 214 / 158 / 125 ps
+     - 246 / 180 / 145 ps
+     - 550 ps at SS, skew 30 ps
+
 5 Resets
 ========
 
@@ -577,6 +646,11 @@ power, that is 2.225% and 2.581% at 1.25 times it. The die's grid above the
 bumps may therefore add no more than 0.41% on VSS and 0.77% on VDD at 1.25
 times the virus power. These figures rest on the derived macro power views
 and are estimates.
+
+In release 2.0 the slice and the top together drop 1.833% on VDD and
+2.155% on VSS at the grade's virus power (runs R32 and R33), 2.291% and
+2.694% at 1.25 times it, so the die's grid may add no more than 0.30% on
+VSS and 0.70% on VDD there.
 
 7 Test
 ======
@@ -640,3 +714,321 @@ delay cells on the data side of the top's hold ends that were under 10 ps
 at FF. A die built for release 1.0 takes release 1.1's views in their
 place. At its ports release 1.1 differs only in drain header bits [14:8],
 in writes to address 0x01, and in the length and polarity of scan chain 0.
+
+Release 2.0 is the 1.1 GHz grade of release 1.1: the same function,
+ports, pins, outline, memories and port budgets in nanoseconds, with
+``clk`` at 0.909 ns (Kiskadee-PSB Specification, The 1.1 GHz grade). Both
+levels are built anew, and the slice's views, the top's views and every
+hand-off file are the grade's own. A die built for release 1.1 takes
+release 2.0's views in their place, and its ``clk`` tree must reach the
+block at 1.1 GHz. The minimum reset length of 16 cycles of each clock is
+14.5 ns of ``clk`` and 20 ns of ``noc_clk`` at the grade.
+
+11 Synchronizer mean time between failures
+==========================================
+
+Every signal between ``clk`` and ``noc_clk`` enters its receiving domain
+through a two-stage synchronizer (Kiskadee-PSB Specification, Clocks and
+Resets). Both stages of all 38 synchronizers are ``SDFHx1_ASAP7_75t_L`` in
+the layouts of releases 1.0 and 1.1 and of the grade, where the scan swap
+replaces the synthesized netlist's ``DFFHQNx1_ASAP7_75t_L``. This section
+gives the mean time between failures (MTBF) of each crossing at the SS
+corner, with ``clk`` at 1.0 GHz (release 1.1) and at 1.1 GHz (0.909 ns,
+Kiskadee-PSB Specification, The 1.1 GHz grade), and ``noc_clk`` at
+800 MHz in both.
+
+11.1 First stage
+----------------
+
+The first stage was simulated by the circuit simulator from the kit's
+transistor netlist of the cell, with its extracted parasitics and the kit's
+SS transistor models at 0.63 V and 100 C. Clock and data have 20 ps edges,
+QN drives 0.72 fF, and the clock stays high after the edge under test. For
+each data edge the data was moved against the clock edge until the offset
+at which the flop's choice between the old and the new value changes, the
+balance point, was bracketed to 2.0e-19 s. The output delay was then
+measured at offsets from the balance point, six a decade from 2.2e-18 s to
+10 ps on both sides. Where the output resolves late, its delay after the
+clock edge follows t = t_x - tau ln(delta), and tau is the least-squares
+slope for offsets delta from 1e-17 s to 1e-15 s on the side that takes the
+new value, leaving out offsets within twenty brackets of the balance
+point.
+
+The delay is measured twice, to QN crossing half the supply and to QN
+leaving the band between a quarter and three quarters of the supply for the
+last time. The table gives the results of ``make mtbf`` in run R35 (336
+simulations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Data edge
+     - Balance point, before the clock
+     - Clock to QN, data 100 ps early
+     - Tau, half supply
+     - Tau, band exit
+     - Fit residual rms / largest, half supply and band exit
+   * - Rising
+     - 19.384 ps
+     - 59.87 ps
+     - 12.35 ps
+     - 12.86 ps
+     - 0.27 / 0.71 ps, 0.28 / 0.74 ps
+   * - Falling
+     - 7.214 ps
+     - 59.72 ps
+     - 11.89 ps
+     - 12.46 ps
+     - 0.22 / 0.52 ps, 0.22 / 0.55 ps
+
+Each fit takes 13 points and has an r-squared of 0.99977 or more. Over
+single decades of the window the slope lies between 11.9 and 12.3 ps at
+half supply and between 12.4 and 12.8 ps at the band exit. A fit extended
+to 1e-13 s gives 0.3 to 0.4 ps less, because the slope falls once the
+offset leaves the small-signal region. The band exit gives the larger tau,
+because the time from half supply to the band's edge grows from 8.5 ps at
+1e-13 s to 13.4 ps at 1e-17 s, so the MTBF below takes the band exit:
+
+.. code-block:: text
+
+   MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+   T0   = sum over both data edges of exp((t_x - t_cq) / tau)
+
+with tau = 12.86 ps, the rising edge's, taken for both edges with their
+intercepts t_x fitted again, and T0 = 5.59 ps. The output is still in the
+band t_cq + t_r after the clock edge when the offset lies within
+exp((t_x - t_cq - t_r) / tau) of the balance point on either side, and half
+the toggles are of each edge, which gives T0. t_cq is the clock to QN of
+section 11.2 (57.36 ps), f_clk the receiving clock and f_data the toggle
+rate. Counting both sides of the balance point at the rate of the side that
+takes the new value overstates T0, since the side that keeps the old value
+left the band 10 to 40 ps earlier at equal offsets. With the clock falling
+80 ps after the edge the two sides left it within 14 ps of each other.
+
+Four further runs check the figure, as listed below. The slope from 3e-15
+to 1e-13 s is lower than in the window above, as the fits extended to
+1e-13 s show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Tau, half supply, rising / falling
+     - Tau, band exit, rising / falling
+     - Note
+   * - ``make mtbf-reltol``, threefold tighter relative tolerance, the
+       offsets from 3e-15 to 1e-13 s again
+     - 11.28 / 11.48 ps, against 11.31 / 10.90 ps from ``make mtbf`` over
+       the same offsets
+     - 11.83 / 12.00 ps, against 11.87 / 11.40 ps
+     - The falling edge's nearest point moved by 3.5 ps and every other
+       point by 0.5 ps at most. At a tenfold tighter tolerance the time
+       step stalled
+   * - ``make mtbf-slave``, clock falls 80 ps after the edge
+     - no fit
+     - 12.10 / 12.58 ps
+     - QN crosses half supply at 96.6 ps, kicked by the falling clock, and
+       stays in the band while the slave latch resolves
+   * - ``make mtbf-dff``, ``DFFHQNx1_ASAP7_75t_L``
+     - 11.97 / 11.81 ps
+     - 12.47 / 12.35 ps
+     - The synthesized netlist's flop
+   * - ``make mtbf-tt``, TT models, 0.70 V, 25 C
+     - 7.40 / 7.67 ps
+     - 7.69 / 7.97 ps
+     - Run with a 100 pA current tolerance, because the default stalled
+       the time step before the first clock edge
+
+The slave latch therefore resolves at about the rate of the master, and the
+figures hold when a stage is still undecided after the clock falls, half a
+period after its edge.
+
+11.2 Resolution time and toggle rates
+-------------------------------------
+
+The resolution time t_r is one period of the receiving clock less the
+second stage's setup time and the first stage's clock to QN. Both come from
+the kit's SS Liberty view of ``SDFHx1_ASAP7_75t_L`` at the simulated
+conditions, 20 ps on D and CLK and 0.72 fF on QN, and the larger of the two
+data or output edges is taken, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - Rising
+     - Falling
+     - Taken
+   * - Setup of D to CLK, worst condition
+     - 24.09 ps
+     - 19.13 ps
+     - 24.09 ps
+   * - CLK to QN
+     - 57.36 ps
+     - 56.21 ps
+     - 57.36 ps
+
+t_r is therefore 0.919 ns into ``clk`` at 1.0 GHz, 0.828 ns at 1.1 GHz and
+1.169 ns into ``noc_clk``.
+
+A Gray pointer changes one bit per increment, so each bit toggles at most
+every other cycle of the writing clock, and the seven bits of a pointer
+together at most once a cycle, which is the rate taken for the crossing. The
+BIST request and acknowledge toggle once per FIFO BIST operation. An
+operation takes at least three ``noc_clk`` cycles in the NoC agent and four
+``clk`` cycles for the acknowledge's synchronizer and the core's load and
+issue steps (Kiskadee-PSB Specification, BIST), so both are taken at one
+toggle per 3.75 ns plus four ``clk`` periods, as if BIST ran without end.
+Every other crossing is a level that changes only at a reset, a link
+opening or closing, or the start and end of BIST. These are taken at one
+change a microsecond, far above any rate of such events, and their MTBF
+grows in proportion as the rate falls.
+
+The MTBF of each crossing at SS is given below in years, with tau = 12.86 ps
+and T0 = 5.59 ps. A crossing of seven bits is one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 11 15 16 15 15
+
+   * - Crossing
+     - Receiving clock
+     - Resolution time, 1.0 / 1.1 GHz
+     - Toggle rate
+     - MTBF at 1.0 GHz
+     - MTBF at 1.1 GHz
+   * - Fill FIFO write pointer, 7 bits
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 800 MHz
+     - 7.6e16
+     - 5.9e13
+   * - Drain FIFO read pointer, 7 bits
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 800 MHz
+     - 7.6e16
+     - 5.9e13
+   * - Fill FIFO ``link_up``
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 1 MHz
+     - 6.1e19
+     - 4.7e16
+   * - Drain FIFO ``link_up``
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 1 MHz
+     - 6.1e19
+     - 4.7e16
+   * - BIST acknowledge
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 129 / 135 MHz
+     - 4.7e17
+     - 3.5e14
+   * - ``noc_rst_n`` into the core domain
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 1 MHz
+     - 6.1e19
+     - 4.7e16
+   * - ``rst_n``, register reset
+     - ``clk``
+     - 0.919 / 0.828 ns
+     - 1 MHz
+     - 6.1e19
+     - 4.7e16
+   * - Fill FIFO read pointer, 7 bits
+     - ``noc_clk``
+     - 1.169 ns
+     - 1.0 / 1.1 GHz
+     - 2.1e25
+     - 1.9e25
+   * - Drain FIFO write pointer, 7 bits
+     - ``noc_clk``
+     - 1.169 ns
+     - 1.0 / 1.1 GHz
+     - 2.1e25
+     - 1.9e25
+   * - Link request
+     - ``noc_clk``
+     - 1.169 ns
+     - 1 MHz
+     - 2.1e28
+     - 2.1e28
+   * - Core gate term
+     - ``noc_clk``
+     - 1.169 ns
+     - 1 MHz
+     - 2.1e28
+     - 2.1e28
+   * - BIST active
+     - ``noc_clk``
+     - 1.169 ns
+     - 1 MHz
+     - 2.1e28
+     - 2.1e28
+   * - BIST request
+     - ``noc_clk``
+     - 1.169 ns
+     - 129 / 135 MHz
+     - 1.7e26
+     - 1.6e26
+   * - ``noc_rst_n``, register reset
+     - ``noc_clk``
+     - 1.169 ns
+     - 1 MHz
+     - 2.1e28
+     - 2.1e28
+   * - All 38 synchronizers
+     -
+     -
+     -
+     - 3.5e16
+     - 2.7e13
+
+11.3 Paths between the stages
+-----------------------------
+
+The resolution time above counts no delay between the stages. In the
+layouts the first stage's QN reaches the second stage's D through one
+inverter, or through a buffer and an inverter, except in the synchronizer
+of ``noc_rst_n`` into the core domain, where the layout's repair put five
+cells in release 1.1 and four in the grade. The sign-off timing at SS gives
+each of these paths its setup slack, which is the time that the first stage
+may take beyond its clock to QN with the layout's wires, cells and skew, and
+with the 30 ps (``clk``) or 25 ps (``noc_clk``) setup uncertainty held
+back. The slack is read from each layout's sign-off timing, whose worst
+setup slack equals that of run R31 for release 1.1 (+81.7 ps) and of runs
+R32 and R33 for the grade (+17.6 ps).
+
+Into ``clk`` the slack is 0.808 to 0.855 ns in release 1.1 and 0.667 to
+0.766 ns in the grade, and into ``noc_clk`` 1.091 to 1.119 ns and 1.071 to
+1.119 ns, except for ``noc_rst_n`` into the core domain, which has 0.573 ns
+and 0.546 ns. Taken as the resolution time, the slack gives that crossing
+an MTBF of 1.3e8 years in release 1.1 and 1.4e7 years in the grade at one
+change a microsecond, which is also the MTBF of all 38 synchronizers
+together. The least of the others is 3.0e13 years in release 1.1 (fill FIFO
+write pointer) and 2.8e10 years in the grade (drain FIFO read pointer).
+``make mtbf-layout`` and ``make mtbf-layout-1100`` give these figures.
+
+11.4 What was not simulated
+---------------------------
+
+The figures rest on one cell at one set of conditions. The following were
+not simulated:
+
+* the layout's wires and loads on the first stage's output (the deck loads
+  QN with 0.72 fF), and edges other than 20 ps,
+* the FF corner, and local variation, aging and supply noise at any corner,
+* the first stages of the reset gate chains (``DFFASRHQNx1_ASAP7_75t_R``),
+  which can be metastable when a reset pin is released. Their MTBF is not
+  in the table.
+
+The resolution times of section 11.2 leave out the paths between the stages
+(section 11.3), and the toggle rates are bounds from the RTL's function, not
+measured activity.
