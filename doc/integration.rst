@@ -462,8 +462,8 @@ names, so ``psb_slice.func.sdc`` and ``kiskadee_psb.func.sdc`` there are
 copies of the grade's func constraints, with ``clk`` at 0.909 ns. The
 read-back of section 1.2 times the grade's top views at that period, with
 the same budgets, uncertainties and ``noc_clk`` as the other releases.
-Release 2.0's folder has not been built, because neither level's sign-off
-report is a PASS yet. The target stops at each level's sign-off record.
+Release 2.0's folder was built in run R34 from a clean checkout, with 38
+files.
 
 2 Outline, pins and layers
 ==========================

@@ -50,5 +50,6 @@ R31    one clean run, both releases   43e10c3    final     +82.1     0         +
 R32    1.1 GHz grade, first build     6258571    final     +43.1     0         +12.4 FF       4              0                  20,935 slice
        grade top, first sign-off      4d1b2c6    final     +17.6     0         +11.9 FF       18             0                  147,812 inst.
 R33    grade sign-off, record         5906293    final     +17.6     0         +11.9 FF       n/a            0                  147,812 inst.
+R34    clean runs, grade, releases    bec528c    final     +17.6     0         +11.9 FF       n/a            0                  147,812 inst.
 R35    synchronizer MTBF              b53fd65    model     n/a       n/a       n/a            n/a            n/a                tau 12.86 ps
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
