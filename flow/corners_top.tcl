@@ -198,6 +198,9 @@ proc group_latencies {groups corner} {
             set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
             lassign [block_insertion [[$inst getMaster] getName] $corner [worst_slew $pin $corner]] least most
             set insertion [expr {($least + $most) / 2.0}]
+            if {[info exists ::block_clock_lead]} {
+                set insertion [expr {$insertion + $::block_clock_lead}]
+            }
             set range [lmap value [arrival_range $pin clk $corner] {expr {$value + $insertion}}]
         } else {
             set output [[$inst findITerm Y] getNet]
@@ -286,7 +289,11 @@ proc shifted_latencies {groups corner offsets} {
 # enough to lift that register over the floor. With a ceiling as well, a
 # group whose latest register the new cells take past the ceiling loses them
 # again and is left as it stood, if its earliest register lay within the
-# skew goal of the ceiling. The cells of each round are legalized before
+# skew goal of the ceiling. With clock_balance_steps set, a group takes one
+# cell a round, and loses the last again wherever it lifts the group's
+# latest register further past the ceiling than it had left the earliest
+# below the floor, because a whole cell of about 17 ps overshot the
+# ceiling by 9 ps on a group that started far below. The cells of each round are legalized before
 # the groups are measured again, because legalization among held cells can
 # put a cell several um from its group's input, and that wire then adds
 # more delay than the cell itself. The last round only measures.
@@ -312,7 +319,12 @@ proc balance_clock_groups {corner {offsets {}} {floor ""} {ceiling ""} {rounds 4
             if {[dict exists $added_cells $name]} {
                 lassign [dict get $added_cells $name] count before before_low
                 dict set cell_delay $name [expr {max(0.5 * $clock_delay_step, ($latency - $before) / $count)}]
-                if {$ceiling ne "" && $high > $ceiling && $before_low >= $ceiling - $clock_max_skew} {
+                set keep_under [expr {$ceiling ne "" && $high > $ceiling && $before_low >= $ceiling - $clock_max_skew}]
+                if {[info exists ::clock_balance_steps] && $ceiling ne "" && $high > $ceiling
+                        && $high - $ceiling > $floor - $before_low} {
+                    set keep_under 1
+                }
+                if {$keep_under} {
                     take_back [dict get $groups $name] [dict get $round_cells $name]
                     dict set left $name 1
                     set shift [expr {$latency - $before}]
@@ -334,6 +346,9 @@ proc balance_clock_groups {corner {offsets {}} {floor ""} {ceiling ""} {rounds 4
                     + ($round > 1 ? 0.5 : 0.0)))}]
             } else {
                 set count [expr {int(ceil(($target - $low) / [dict get $cell_delay $name]))}]
+            }
+            if {[info exists ::clock_balance_steps] && $floor ne ""} {
+                set count [expr {min($count, 1)}]
             }
             dict unset added_cells $name
             if {$count <= 0 || $round == $rounds} continue

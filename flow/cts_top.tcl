@@ -488,6 +488,74 @@ report_cts -out_file $reports/10_cts_top_tree.rpt
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Repeaters beside their loads
+# ----------------------------------------------------------------------------
+
+# The builder pads a sparse branch with levels to match the depth of its
+# siblings, and balances registers against the time behind the macros'
+# clock buffers. In the grade's first top, seven registers of the west leg
+# came out 13 ps after the FIFO macros' clock pins of their tap, behind a
+# buffer that drives nothing but the next buffer beside it, and set the
+# latest register. Each such repeater takes the size that gives the least
+# spread between its branch and the other sinks of its tap.
+proc branch_spread {branch others clock corner} {
+    lassign [arrival_range $branch $clock $corner] mean low high
+    lassign [arrival_range $others $clock $corner] other_mean other_low other_high
+    return [expr {max($high, $other_high) - min($low, $other_low)}]
+}
+
+if {[info exists clock_repeater_sizes]} {
+    set ::clock_tree_built 1
+    read_stage_constraints
+    estimate_parasitics -placement
+    set corner [lindex $timing_corners 0]
+    set reach [expr {round($clock_repeater_reach * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [output_net $inst]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set load [[lindex $loads 0] getInst]
+        if {![string match clkbuf_* [$load getName]]} continue
+        lassign [$inst getLocation] x y
+        lassign [$load getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > $reach} continue
+
+        # The tap's other sinks hang on the first net above that branches
+        set branch [sinks_behind [$output getName]]
+        set above [[$inst findITerm A] getNet]
+        while {[llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+            set driver [$above getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+            set above [[[$driver getInst] findITerm A] getNet]
+        }
+        set names [lmap pin $branch {get_full_name $pin}]
+        set others [lmap pin [sinks_behind [$above getName]] {expr {[get_full_name $pin] in $names ? [continue] : $pin}}]
+        if {![llength $others]} continue
+        set clock [get_name [lindex [get_property [lindex $branch 0] clocks] 0]]
+
+        set name [$inst getName]
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_spread [branch_spread $branch $others $clock $corner]
+        set first_spread $best_spread
+        foreach master $clock_repeater_sizes {
+            if {$master eq $original} continue
+            replace_cell $name $master
+            set spread [branch_spread $branch $others $clock $corner]
+            if {$spread < $best_spread - 0.5} {
+                set best $master
+                set best_spread $spread
+            }
+        }
+        replace_cell $name $best
+        puts [format "clock tree: repeater %s %s to %s, spread of its tap %.1f to %.1f ps at %s" \
+            $name $original $best $first_spread $best_spread $corner]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Taps balanced to the slices
 # ----------------------------------------------------------------------------
 
