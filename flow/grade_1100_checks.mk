@@ -197,7 +197,17 @@ DROPIN_WORDS       = --design kiskadee_psb --corners $(VIEW_CORNERS) --clocks cl
 
 # Release 1.1's abstract and views are the reference, so make builds them
 # here when they are its own, as make signoff does, however long it takes.
-DROPIN_RELEASE_BUILD = $(if $(filter $(ECO_TOP_DIR),$(DROPIN_RELEASE_DIR)),views-eco)
+# The slice's views come first, in a make of their own, because the
+# release top's synthesis reads the slice as a library cell only where its
+# view exists when make starts. Built in one make from an empty folder, the
+# top was synthesized around a black box and release 1.1's ECO stopped on
+# its scan chain.
+DROPIN_RELEASE_BUILD = $(if $(filter $(ECO_TOP_DIR),$(DROPIN_RELEASE_DIR)),dropin-release-views)
+
+.PHONY: dropin-release-views
+dropin-release-views:
+	$(MAKE) --no-print-directory views views-slice
+	$(MAKE) --no-print-directory views-eco
 
 check-dropin-1100: $(DROPIN_RELEASE_BUILD)
 	$(CHECK_DROPIN) $(DROPIN_WORDS) --grade $(DROPIN_GRADE_DIR) --release $(DROPIN_RELEASE_DIR)
