@@ -540,7 +540,7 @@ specification gives the grade).
      - Any RTL change keeps both fixed latencies and asserts the bound. No
        RTL change was needed: synthesis at 0.909 ns met the clock.
      - Sign-off slack of both grade levels on release 1.1's RTL: slice
-       +43.1 ps, top +17.6 ps at SS (run R32)
+       +43.1 ps, top +13.0 ps at SS (runs R32 and R37)
    * - G3
      - Scaled by 10%, the top's VSS drop of release 1.0 is 2.02% against
        2.1%, where one grid has moved by 0.2 points between builds.
@@ -549,7 +549,7 @@ specification gives the grade).
        of 1.9% in the grade's configuration. The macro views keep their
        energy per access.
      - Grade top sign-off: 1.56% VDD and 1.89% VSS, against 2.1% and the
-       1.9% goal (run R32)
+       1.9% goal (runs R32 and R37)
    * - G4
      - Hold to +10 ps and more SLVT use up the 3,294 instances left under
        130,000 plus 15% in release 1.0.
@@ -557,18 +557,21 @@ specification gives the grade).
      - Delay cells after route only on the ends still under 10 ps at FF
        (147 ends). The tree's own repair kept the release's 10 ps margin,
        not the plan's 0 ps, since the count stays inside its tolerance.
-     - Own instance count, 147,812 (+13.7%), and SLVT 4.4% of the whole
-       design (run R32)
+     - Own instance count, 147,785 (+13.7%), and SLVT 4.8% of the whole
+       design (run R37)
    * - G5
      - Rebuilding both trees moves the clock insertion that the die
        balances its registers to.
      - serious
      - The drop-in check holds the views' insertion of ``clk`` and
        ``noc_clk`` at SS, TT and FF to release 1.1's within 10 ps, and
-       every pin to its place. Open for the falling edge of ``clk``.
+       every pin to its place. The top balances the slices 6 ps early,
+       since the grade slice takes the rising edge 6 ps later than release
+       1.0's (run R36). Open for the falling edge of ``clk``, which the
+       grade slice takes 13 ps later.
      - ``make check-dropin-1100``: every pin and every rising-edge figure
-       within 10 ps; ``clk`` min fall +15.0 ps at SS and +12.2 ps at TT
-       (run R32)
+       within 10 ps; ``clk`` min fall +12.7 ps at SS and +10.4 ps at TT
+       (run R37)
    * - G6
      - At 0.909 ns four locked runs failed with ``upd_ready`` high while
        ``rst_n`` is low. The bench's clock rounded its 454.5 ps half period
@@ -586,8 +589,8 @@ specification gives the grade).
      - serious
      - The hold ends are filtered: an end keeps its cells only where its
        setup at SS covers them and 10 ps more.
-     - Grade top: one end left out, hold +11.9 ps at FF and setup
-       +17.6 ps at SS in sign-off (run R32)
+     - Grade top: hold +12.4 ps at FF and setup +13.0 ps at SS in
+       sign-off (run R37); one end left out in run R32
    * - G8
      - One BIST register placed above slice 0 joined the spine's clock tap
        there. The tap's tree reached it through 150 um, was balanced at
@@ -596,9 +599,15 @@ specification gives the grade).
      - minor
      - Placement bands for the BIST's registers were tried twice. Both
        mended that tap but moved the views' insertion 15 to 25 ps from
-       release 1.1's, so neither was kept.
-     - Own clock check: ``clk`` skew 32.0 ps and latency 551.0 ps at SS
-       against 30 and 550 ps, open (run R32)
+       release 1.1's, so neither was kept. The latest registers were then
+       found elsewhere (run R36): seven west-leg registers behind a
+       repeater that overshot their tap's macros by 13 ps, and groups that
+       the routed balance lifted past the latest register by whole delay
+       cells. The repeater is sized for the least spread of its tap, and
+       the routed balance adds one cell a round and takes back one that
+       overshoots.
+     - Own clock check: ``clk`` skew 25.6 ps and latency 542.4 ps at SS
+       against 30 and 550 ps (run R37; 32.0 and 551.0 ps in run R32)
    * - W1
      - The workload patch gave 141 updates a tile at 1.25 ns, which ran
        out inside the window (958 rows a kcycle).

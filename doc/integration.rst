@@ -462,8 +462,8 @@ names, so ``psb_slice.func.sdc`` and ``kiskadee_psb.func.sdc`` there are
 copies of the grade's func constraints, with ``clk`` at 0.909 ns. The
 read-back of section 1.2 times the grade's top views at that period, with
 the same budgets, uncertainties and ``noc_clk`` as the other releases.
-Release 2.0's folder was built in run R34 from a clean checkout, with 38
-files.
+Release 2.0's folder was built in run R37 from a clean checkout of commit
+a3b4057, with 38 files, and every check of sections 1.1 and 1.2 passed.
 
 2 Outline, pins and layers
 ==========================
@@ -590,10 +590,10 @@ The targets and their derivation are in the Kiskadee-PSB Specification,
 Top clock trees.
 
 Release 2.0's views give the insertion below at the same smallest input
-slew (run R33). Every rising-edge figure lies within 10 ps of release
+slew (run R37). Every rising-edge figure lies within 10 ps of release
 1.1's, which the die balances its registers to. The least ``clk``
-insertion of the falling edge lies 15 ps later at SS and 12 ps at TT
-(Kiskadee-PSB Design Review, finding G5).
+insertion of the falling edge lies 12.7 ps later at SS and 10.4 ps later
+at TT, at an input slew of 160 ps (Kiskadee-PSB Design Review, finding G5).
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +606,13 @@ insertion of the falling edge lies 15 ps later at SS and 12 ps at TT
      - Own target
    * - ``clk``
      - SS / TT / FF
-     - 489 / 366 / 292 ps
-     - 558 / 415 / 335 ps
+     - 487 / 364 / 290 ps
+     - 551 / 409 / 332 ps
      - 550 ps at SS, skew 30 ps
    * - ``noc_clk``
      - SS / TT / FF
      - 214 / 158 / 125 ps
-     - 246 / 180 / 145 ps
+     - 246 / 179 / 144 ps
      - 550 ps at SS, skew 30 ps
 
 5 Resets
@@ -648,7 +648,7 @@ times the virus power. These figures rest on the derived macro power views
 and are estimates.
 
 In release 2.0 the slice and the top together drop 1.833% on VDD and
-2.155% on VSS at the grade's virus power (runs R32 and R33), 2.291% and
+2.155% on VSS at the grade's virus power (run R37), 2.291% and
 2.694% at 1.25 times it, so the die's grid may add no more than 0.30% on
 VSS and 0.70% on VDD there.
 
@@ -998,22 +998,24 @@ The resolution time above counts no delay between the stages. In the
 layouts the first stage's QN reaches the second stage's D through one
 inverter, or through a buffer and an inverter, except in the synchronizer
 of ``noc_rst_n`` into the core domain, where the layout's repair put five
-cells in release 1.1 and four in the grade. The sign-off timing at SS gives
+cells in release 1.1 and four in the grade's layout of run R33. The sign-off timing at SS gives
 each of these paths its setup slack, which is the time that the first stage
 may take beyond its clock to QN with the layout's wires, cells and skew, and
 with the 30 ps (``clk``) or 25 ps (``noc_clk``) setup uncertainty held
 back. The slack is read from each layout's sign-off timing, whose worst
-setup slack equals that of run R31 for release 1.1 (+81.7 ps) and of runs
-R32 and R33 for the grade (+17.6 ps).
+setup slack equals that of run R31 for release 1.1 (+81.7 ps) and of run
+R37 for the grade (+13.0 ps).
 
-Into ``clk`` the slack is 0.808 to 0.855 ns in release 1.1 and 0.667 to
-0.766 ns in the grade, and into ``noc_clk`` 1.091 to 1.119 ns and 1.071 to
-1.119 ns, except for ``noc_rst_n`` into the core domain, which has 0.573 ns
-and 0.546 ns. Taken as the resolution time, the slack gives that crossing
-an MTBF of 1.3e8 years in release 1.1 and 1.4e7 years in the grade at one
+Into ``clk`` the slack is 0.808 to 0.855 ns in release 1.1 and 0.672 to
+0.766 ns in the grade, and into ``noc_clk`` 1.091 to 1.119 ns and 1.070 to
+1.120 ns, except for ``noc_rst_n`` into the core domain, which has 0.573 ns
+and 0.542 ns. Taken as the resolution time, the slack gives that crossing
+an MTBF of 1.3e8 years in release 1.1 and 1.1e7 years in the grade at one
 change a microsecond, which is also the MTBF of all 38 synchronizers
 together. The least of the others is 3.0e13 years in release 1.1 (fill FIFO
-write pointer) and 2.8e10 years in the grade (drain FIFO read pointer).
+write pointer) and 2.2e10 years in the grade (drain FIFO read pointer).
+The grade's figures are those of run R37's layout. Run R35 gave 1.4e7
+and 2.8e10 years on the grade's earlier layout of runs R32 and R33.
 ``make mtbf-layout`` and ``make mtbf-layout-1100`` give these figures.
 
 11.4 What was not simulated

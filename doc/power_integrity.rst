@@ -431,7 +431,8 @@ against release 1.1's top). Its drop limits are 0.3% for the slice and
 the grade's virus a ``fakeregfile_128x64`` draws 2.77 mW and a
 ``fakeregfile_64x64`` 1.31 mW on average (sign-off's per-instance figures,
 leakage included, against 1.25 mW in release 1.1). The figures below are from the
-grade's sign-off runs R32 and R33 at the virus power.
+grade's sign-off runs R33 (slice) and R37 (top, and both together) at the
+virus power.
 
 .. list-table::
    :header-rows: 1
@@ -453,26 +454,28 @@ grade's sign-off runs R32 and R33 at the virus power.
      - 0.3%
      - R33
    * - top
-     - 1.564%
-     - 1.893%
+     - 1.563%
+     - 1.892%
      - 2.1% (1.9% goal)
-     - R32
+     - R37
    * - slice and top together
      - 1.833%
-     - 2.156%
+     - 2.155%
      - 2.4%
-     - R32 and R33
+     - R37
 
 At 1.25 times the virus power the sums are 2.29% and 2.70%, against 3%.
-The slice draws 37.99 mW and the whole top 216.7 mW under the virus,
+The slice draws 37.99 mW and the whole top 216.6 mW under the virus,
 against 34.45 mW and 199.2 mW in release 1.1. The top's worst points lie
 where release 1.0's do: VDD at (48.14, 319.95) by the drain FIFO's read
 clock buffers, and VSS at (72.36, 302.40) by the fill FIFO's. Release
 1.0's 1.834% on VSS, scaled by the grade's 10% to 2.02%, is 6% above the
 grade's figure with the third set. No build of the grade without it was
 analysed. The maps are
-runs/r32_top_1100_ir_VDD.png, runs/r32_top_1100_ir_VSS.png and
-runs/r33_slice_1100_ir_{VDD,VSS}.png (``make ir-maps-1100``). The top's
+runs/r37_top_1100_ir_VDD.png, runs/r37_top_1100_ir_VSS.png and
+runs/r33_slice_1100_ir_{VDD,VSS}.png (``make ir-maps-1100``). Run R32's
+maps of the first grade top, runs/r32_top_1100_ir_{VDD,VSS}.png, show the
+same drop within 0.001 points. The top's
 first grid already holds the third set, so its map is also the map before
 any repair, and no repair followed.
 

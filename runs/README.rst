@@ -53,4 +53,5 @@ R33    grade sign-off, record         5906293    final     +17.6     0         +
 R34    clean runs, grade, releases    bec528c    final     +17.6     0         +11.9 FF       n/a            0                  147,812 inst.
 R35    synchronizer MTBF              b53fd65    model     n/a       n/a       n/a            n/a            n/a                tau 12.86 ps
 R36    grade top clock trials A to F  a3b4057    final     +9.0      0         +14.0 FF       n/a            n/a                147,785 inst.
+R37    clean runs, grade, releases    a3b4057    final     +13.0     0         +12.4 FF       n/a            0                  147,785 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
