@@ -54,4 +54,5 @@ R34    clean runs, grade, releases    bec528c    final     +17.6     0         +
 R35    synchronizer MTBF              b53fd65    model     n/a       n/a       n/a            n/a            n/a                tau 12.86 ps
 R36    grade top clock trials A to F  a3b4057    final     +9.0      0         +14.0 FF       n/a            n/a                147,785 inst.
 R37    clean runs, grade, releases    a3b4057    final     +13.0     0         +12.4 FF       n/a            0                  147,785 inst.
+       grade again, drop-in fixed     f1b8d76    final     +13.0     0         +12.4 FF       n/a            0                  147,785 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============

@@ -149,7 +149,19 @@ rebuilt nothing. Releases 1.0 and 1.1 are therefore signed off again at
 commit a3b4057, in two steps of one clone rather than in one ``make
 signoff``.
 
-3 Not done
+3 Synchronizers on the new layout
+---------------------------------
+
+The grade's stage-to-stage slack of each synchronizer was read again from
+the first clone's sign-off timing at SS, with ``make mtbf-layout-1100
+MTBF_SLACK_1100=.../signoff/kiskadee_psb_1100/timing/func/SS/sta.tsv`` in
+the development checkout at commit f1b8d76, on run R35's fits. The least
+slack into ``clk`` moved from 0.546 to 0.542 ns (``noc_rst_n`` into the
+core domain) and its mean time between failures from 1.41e7 to 1.06e7
+years. The least of the others is the drain FIFO's read pointer, 2.23e10
+years (2.75e10 in run R35).
+
+4 Not done
 ----------
 
 The grade's falling-edge insertion stays open in signoff/pending. The
