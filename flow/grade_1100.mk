@@ -7,8 +7,15 @@
 # after the levels, so that the layout scripts find the slice's views there.
 # Its settings files source the release's and change only what they list,
 # and the release's own files and stages are never touched.
-GRADE_ROOT      := $(BUILD)/grade_1100
-GRADE_SRC       := $(GRADE_ROOT)/src
+# A variant of the grade (release 2.1, GRADE_VARIANT=spare) is built by the
+# same rules under a root, level names, settings and sign-off names that
+# carry its suffix. It shares the grade's patched sources.
+GRADE_VARIANT   ?=
+GRADE_SUFFIX    := $(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
+GRADE_NAME      := 1100$(GRADE_SUFFIX)
+GRADE_ROOT      := $(BUILD)/grade_$(GRADE_NAME)
+GRADE_SRC_ROOT  := $(BUILD)/grade_1100
+GRADE_SRC       := $(GRADE_SRC_ROOT)/src
 GRADE_PATCHES   := eco/rtl.patch eco/bench.patch eco/model.patch grade_1100/bench.patch grade_1100/clock.patch
 GRADE_SLICE_DIR := $(GRADE_ROOT)/psb_slice
 GRADE_TOP_DIR   := $(GRADE_ROOT)/kiskadee_psb
@@ -22,11 +29,11 @@ GRADE_SIGNOFF   := $(BUILD)/signoff
 # ----------------------------------------------------------------------------
 
 # rtl/ and tb/ with release 1.1's patches, then the grade's bench patch
-$(GRADE_ROOT)/src.stamp: FORCE
-	@mkdir -p $(GRADE_ROOT)
+$(GRADE_SRC_ROOT)/src.stamp: FORCE
+	@mkdir -p $(GRADE_SRC_ROOT)
 	@$(STAMP) $@ $(ECO_BASE) $(GRADE_PATCHES)
 
-$(GRADE_SRC)/done: $(GRADE_ROOT)/src.stamp
+$(GRADE_SRC)/done: $(GRADE_SRC_ROOT)/src.stamp
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb $(GRADE_SRC)/
@@ -83,7 +90,7 @@ define grade_step
 	@echo "layout: $(1) 1100 $(3)"
 	@mkdir -p $(2)/logs
 	@start=$$(date +%s); \
-	LEVEL=$(1)_1100 LEVEL_DIR=$(2) BUILD_ROOT=$(GRADE_ROOT) FLOW_DIR=flow \
+	LEVEL=$(1)_$(GRADE_NAME) LEVEL_DIR=$(2) BUILD_ROOT=$(GRADE_ROOT) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) \
 	STAGE_INPUT=$(5) SDC_FILE=$(6) $(7) \
 	$(PNR) -no_init -threads $(FLOW_THREADS) -exit $(4) \
@@ -94,8 +101,21 @@ endef
 
 # Both settings files are stamped whole, so a change to either redoes the
 # grade's stages from the first that reads it.
-GRADE_SETTINGS_psb_slice    := flow/psb_slice.cfg.tcl flow/psb_slice_1100.cfg.tcl
-GRADE_SETTINGS_kiskadee_psb := flow/kiskadee_psb.cfg.tcl flow/kiskadee_psb_1100.cfg.tcl flow/grid_top_1100.tcl
+GRADE_SETTINGS_psb_slice    := flow/psb_slice.cfg.tcl flow/psb_slice_1100.cfg.tcl \
+                               $(if $(GRADE_VARIANT),flow/psb_slice_$(GRADE_NAME).cfg.tcl)
+GRADE_SETTINGS_kiskadee_psb := flow/kiskadee_psb.cfg.tcl flow/kiskadee_psb_1100.cfg.tcl flow/grid_top_1100.tcl \
+                               $(if $(GRADE_VARIANT),flow/kiskadee_psb_$(GRADE_NAME).cfg.tcl)
+
+# A variant's own step after a stage, in the stage's recipe and stamp:
+# release 2.1 places its spare clusters on the power grid's database and
+# sizes the slice's clock root for the tree's insertion goal. The spare
+# step runs the scan swap and global placement stages as a trial, with the
+# router's command in PLACE_COMMAND.
+GRADE_AFTER_SCRIPT_5_grid := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares.tcl)
+GRADE_AFTER_TOOLS_5_grid  := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares.tcl flow/spare_sites.py \
+                             flow/scan_swap.tcl flow/gplace.tcl)
+GRADE_AFTER_SCRIPT_10_cts := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_trim.tcl)
+GRADE_AFTER_TOOLS_10_cts  := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_trim.tcl)
 
 # The top's stages up to its routed and extracted database lie in a folder
 # of their own. Its hold repair then writes the top's final folder.
@@ -109,10 +129,11 @@ define grade_stage
 $(GRADE_DIR_$(1))/$(2).stamp: $(3) $(5) FORCE
 	@mkdir -p $(GRADE_DIR_$(1))/logs
 	@$(STAMP) $$@ $(3) $(4) $(5) $(GRADE_SETTINGS_$(1)) $(6) $(FLOW_COMMON) $(STAGE_TOOLS_$(2)) \
-	    -- PLATFORM_DIR=$(PLATFORM_DIR)
+	    $(GRADE_AFTER_TOOLS_$(2)) -- PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(GRADE_DIR_$(1))/$(2).odb: $(GRADE_DIR_$(1))/$(2).stamp
 	$$(call grade_step,$(1),$(GRADE_DIR_$(1)),$(2),$(6),$(3),$(4))
+	$(if $(GRADE_AFTER_SCRIPT_$(2)),$$(call grade_step,$(1),$(GRADE_DIR_$(1)),$(2)_$(basename $(notdir $(GRADE_AFTER_SCRIPT_$(2)))),$(GRADE_AFTER_SCRIPT_$(2)),$(3),$(4),PLACE_COMMAND=$(PNR)))
 endef
 
 grade_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -151,7 +172,7 @@ $(GRADE_SLICE_DIR)/final_gds.stamp: $(GRADE_SLICE_DIR)/final.odb FORCE
 
 $(GRADE_SLICE_DIR)/final.gds: $(GRADE_SLICE_DIR)/final_gds.stamp
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(GRADE_SLICE_DIR)/final.def --platform $(PLATFORM_DIR) \
-	    --settings flow/psb_slice_1100.cfg.tcl --out $@ > $(GRADE_SLICE_DIR)/logs/gds.log 2>&1 \
+	    --settings flow/psb_slice_$(GRADE_NAME).cfg.tcl --out $@ > $(GRADE_SLICE_DIR)/logs/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(GRADE_SLICE_DIR)/logs/gds.log; exit 1; }
 	@tail -n 3 $(GRADE_SLICE_DIR)/logs/gds.log
 
@@ -181,7 +202,7 @@ $(GRADE_SLICE_DIR)/reports/final.png: $(GRADE_SLICE_DIR)/final.odb scripts/layou
 # Floorplan and scan targets of the placed slice
 $(GRADE_SLICE_DIR)/reports/check_floorplan.txt: $(GRADE_SLICE_DIR)/9_dplace.odb scripts/check_floorplan.py $(GRADE_SETTINGS_psb_slice)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/psb_slice_1100.cfg.tcl --level-dir $(GRADE_SLICE_DIR) \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/psb_slice_$(GRADE_NAME).cfg.tcl --level-dir $(GRADE_SLICE_DIR) \
 	    --def $(GRADE_SLICE_DIR)/9_dplace.def --platform $(PLATFORM_DIR) > $@.tmp \
 	    || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
@@ -279,7 +300,7 @@ $(GRADE_TOP_DIR)/final_gds.stamp: $(GRADE_TOP_DIR)/final.odb $(GRADE_SLICE_DIR)/
 
 $(GRADE_TOP_DIR)/final.gds: $(GRADE_TOP_DIR)/final_gds.stamp
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(GRADE_TOP_DIR)/final.def --platform $(PLATFORM_DIR) \
-	    --settings flow/kiskadee_psb_1100.cfg.tcl --block $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/final.gds \
+	    --settings flow/kiskadee_psb_$(GRADE_NAME).cfg.tcl --block $(GRADE_SLICE_DIR)/psb_slice.lef $(GRADE_SLICE_DIR)/final.gds \
 	    --out $@ > $(GRADE_TOP_DIR)/logs/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(GRADE_TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -n 3 $(GRADE_TOP_DIR)/logs/gds.log
@@ -323,9 +344,9 @@ views-top-1100:  $(GRADE_TOP_DIR)/kiskadee_psb.lef $(foreach corner,$(VIEW_CORNE
 # whatever the top's verdict. make fails if any sign-off or check does.
 .PHONY: signoff-1100
 signoff-1100: views grade-sources final-slice-1100 gds-slice-1100 views-slice-1100
-	signoff run signoff/psb_slice_1100.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/psb_slice_$(GRADE_NAME).toml $(SIGNOFF_FLAGS)
 	$(MAKE) final-top-1100 gds-top-1100 views-top-1100
-	status=0; signoff run signoff/kiskadee_psb_1100.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run signoff/kiskadee_psb_$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ir-feed-slice-1100 || status=1; \
 	$(MAKE) ir-maps-1100 || status=1; \
 	$(MAKE) -k grade-own-checks || status=1; exit $$status
@@ -341,12 +362,12 @@ signoff-1100: views grade-sources final-slice-1100 gds-slice-1100 views-slice-11
 ir-maps-1100:
 	@mkdir -p $(GRADE_ROOT)/reports
 	@for net in VDD VSS; do \
-	    $(IR_MAP) $(GRADE_SIGNOFF)/psb_slice_1100/ir/$$net.voltage.csv --def $(GRADE_SLICE_DIR)/final.def \
+	    $(IR_MAP) $(GRADE_SIGNOFF)/psb_slice_$(GRADE_NAME)/ir/$$net.voltage.csv --def $(GRADE_SLICE_DIR)/final.def \
 	        --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --net $$net --scale $(SLICE_MAP_SCALE) --limit 0.3 \
-	        --run slice_1100_ir --out $(GRADE_ROOT)/reports/slice_1100_ir_$$net.png || exit 1; \
-	    $(IR_MAP) $(GRADE_SIGNOFF)/kiskadee_psb_1100/ir/$$net.voltage.csv --def $(GRADE_TOP_DIR)/final.def \
+	        --run slice_$(GRADE_NAME)_ir --out $(GRADE_ROOT)/reports/slice_$(GRADE_NAME)_ir_$$net.png || exit 1; \
+	    $(IR_MAP) $(GRADE_SIGNOFF)/kiskadee_psb_$(GRADE_NAME)/ir/$$net.voltage.csv --def $(GRADE_TOP_DIR)/final.def \
 	        --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --net $$net --scale $(TOP_MAP_SCALE) --limit 2.1 \
-	        --run top_1100_ir --out $(GRADE_ROOT)/reports/top_1100_ir_$$net.png || exit 1; \
+	        --run top_$(GRADE_NAME)_ir --out $(GRADE_ROOT)/reports/top_$(GRADE_NAME)_ir_$$net.png || exit 1; \
 	done
 
 # Supply wiring and clock buffers of the grade's top against release 1.1's,
@@ -362,3 +383,17 @@ repair-listing-1100:
 repair-listing-1100-check:
 	$(REPAIR_LISTING) $(GRADE_LISTING_WORDS) --check $(GRADE_LISTING)
 
+
+# ----------------------------------------------------------------------------
+# Release 2.1
+# ----------------------------------------------------------------------------
+
+# Release 2.1 is the grade laid out again with ECO spare cells. Each of its
+# targets is the grade's with -spare appended, made by the rules above under
+# the variant's names: make signoff-1100-spare, final-slice-1100-spare.
+.PHONY: grade-own-checks-spare
+%-1100-spare:
+	$(MAKE) --no-print-directory $*-1100 GRADE_VARIANT=spare
+
+grade-own-checks-spare:
+	$(MAKE) --no-print-directory grade-own-checks GRADE_VARIANT=spare

@@ -9,8 +9,8 @@
 GRADE_CHECK_DIR       ?= $(GRADE_ROOT)/checks
 GRADE_CHECK_SLICE_DIR ?= $(GRADE_SLICE_DIR)
 GRADE_CHECK_TOP_DIR   ?= $(GRADE_TOP_DIR)
-GRADE_SLICE_CONFIG    := flow/psb_slice_1100.cfg.tcl
-GRADE_TOP_CONFIG      := flow/kiskadee_psb_1100.cfg.tcl
+GRADE_SLICE_CONFIG    := flow/psb_slice_$(GRADE_NAME).cfg.tcl
+GRADE_TOP_CONFIG      := flow/kiskadee_psb_$(GRADE_NAME).cfg.tcl
 GRADE_SLICE_SHIFT     := constraints/psb_slice.shift.sdc
 GRADE_TOP_SHIFT       := constraints/kiskadee_psb.shift.sdc
 
@@ -100,7 +100,7 @@ $(GRADE_FINAL_SLICE)/final_own_clock_slew.txt: FORCE
 	    --sdc $(GRADE_SLICE_SDC) --sdc $(GRADE_SLICE_SHIFT))
 
 $(GRADE_FINAL_SLICE)/final_own_clock.txt: FORCE
-	$(call clock_report,psb_slice_1100,final,$(GRADE_SLICE_SDC),$@,,$(GRADE_CHECK_SLICE_DIR))
+	$(call clock_report,psb_slice_$(GRADE_NAME),final,$(GRADE_SLICE_SDC),$@,,$(GRADE_CHECK_SLICE_DIR))
 
 $(GRADE_FINAL_TOP)/final_own_channels.txt: FORCE
 	$(call final_report,$@,$(CHECK_FINAL) channels --settings $(GRADE_TOP_CONFIG) --platform $(PLATFORM_DIR) \
@@ -122,7 +122,7 @@ $(GRADE_FINAL_TOP)/final_own_clock_slew.txt: FORCE
 # takes from BUILD, so BUILD is the folder that holds the slice's here.
 $(GRADE_FINAL_TOP)/final_own_clock.txt: BUILD = $(patsubst %/,%,$(dir $(GRADE_CHECK_SLICE_DIR)))
 $(GRADE_FINAL_TOP)/final_own_clock.txt: FORCE
-	$(call clock_report,kiskadee_psb_1100,final,$(GRADE_TOP_SDC),$@,,$(GRADE_CHECK_TOP_DIR))
+	$(call clock_report,kiskadee_psb_$(GRADE_NAME),final,$(GRADE_TOP_SDC),$@,,$(GRADE_CHECK_TOP_DIR))
 
 # ----------------------------------------------------------------------------
 # Slice and top drop together
@@ -132,12 +132,13 @@ $(GRADE_FINAL_TOP)/final_own_clock.txt: FORCE
 # slices, so both feed lists are checked against the grade's own grid. The
 # slice is fed at the grade top's M7 vias in a run of its own, whose drop
 # the sum adds to the top's.
-GRADE_M7FEED_CONFIG = signoff/psb_slice_1100.m7feed.toml
-GRADE_M7FEED_OUT    = $(GRADE_SIGNOFF)/psb_slice_1100-m7feed
+GRADE_M7FEED_CONFIG = signoff/psb_slice_$(GRADE_NAME).m7feed.toml
+GRADE_M7FEED_OUT    = $(GRADE_SIGNOFF)/psb_slice_$(GRADE_NAME)-m7feed
 GRADE_M7FEED_INPUTS = --grid $(GRADE_TOP_ROUTE_DIR)/5_grid.def --plan $(GRADE_TOP_ROUTE_DIR)/plan.json \
                       --abstract $(GRADE_SLICE_DIR)/psb_slice.lef
-GRADE_M7FEED_NAMES  = --config signoff/psb_slice_1100.toml --name psb_slice_1100-m7feed --target ir-feed-sources-1100
-GRADE_TOP_IR_REPORT = $(GRADE_SIGNOFF)/kiskadee_psb_1100/report.json
+GRADE_M7FEED_NAMES  = --config signoff/psb_slice_$(GRADE_NAME).toml --name psb_slice_$(GRADE_NAME)-m7feed \
+                      --target ir-feed-sources-1100$(subst _,-,$(GRADE_SUFFIX))
+GRADE_TOP_IR_REPORT = $(GRADE_SIGNOFF)/kiskadee_psb_$(GRADE_NAME)/report.json
 GRADE_BUMP_INPUTS   = --settings $(GRADE_TOP_CONFIG) --plan $(GRADE_TOP_ROUTE_DIR)/plan.json
 
 .PHONY: bump-sources-check-1100 ir-feed-sources-1100 ir-feed-sources-check-1100 ir-feed-slice-1100
@@ -156,11 +157,11 @@ ir-feed-slice-1100:
 
 ir-combined-grid-1100:
 	$(PYTHON) scripts/ir_combined.py sum --slice $(GRADE_M7FEED_OUT)/report.json --top $(GRADE_TOP_IR_REPORT) \
-	    --top-name kiskadee_psb_1100 --slice-name psb_slice_1100-m7feed \
+	    --top-name kiskadee_psb_$(GRADE_NAME) --slice-name psb_slice_$(GRADE_NAME)-m7feed \
 	    --slice-limits signoff/psb_slice_1100.limits.toml --top-limits signoff/kiskadee_psb_1100.limits.toml \
 	    --limit $(IR_COMBINED_LIMIT) --slice-def $(GRADE_CHECK_SLICE_DIR)/final.def \
 	    --slice-gds $(GRADE_CHECK_SLICE_DIR)/final.gds \
-	    --slice-def-key build/grade_1100/psb_slice/final.def --slice-gds-key build/grade_1100/psb_slice/final.gds
+	    --slice-def-key build/grade_$(GRADE_NAME)/psb_slice/final.def --slice-gds-key build/grade_$(GRADE_NAME)/psb_slice/final.gds
 
 # ----------------------------------------------------------------------------
 # Four lanes at the grade's period
@@ -255,6 +256,11 @@ check-dropin-cases: $(DROPIN_RELEASE_BUILD)
 GRADE_OWN_CHECKS = scan-sim-slice-1100 scan-sim-top-1100 xcheck-slice-1100 xcheck-top-1100 flat-timing-1100 \
                    check-final-slice-1100 check-final-top-1100 bump-sources-check-1100 ir-feed-sources-check-1100 \
                    ir-combined-grid-1100 bench-lanes4-1100 check-dropin-1100 check-dropin-cases
+
+# Release 2.1 adds the spare fabric's check on both layouts, the slice's
+# tree against release 1.0's and the top's views before routing, with cases
+GRADE_OWN_CHECKS += $(if $(filter spare,$(GRADE_VARIANT)),check-spares-slice-1100-spare check-spares-top-1100-spare \
+                    check-spares-cases check-tree-slice-1100 check-tree-cases check-dropin-early-1100)
 
 grade-own-checks:
 	@failed=""; \
