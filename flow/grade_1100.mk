@@ -107,8 +107,9 @@ GRADE_SETTINGS_kiskadee_psb := flow/kiskadee_psb.cfg.tcl flow/kiskadee_psb_1100.
                                $(if $(GRADE_VARIANT),flow/kiskadee_psb_$(GRADE_NAME).cfg.tcl)
 
 # A variant's own step after a stage, in the stage's recipe and stamp:
-# release 2.1 places its spare clusters on the power grid's database and
-# sizes the slice's clock root for the tree's insertion goal. The spare
+# release 2.1 places its spare clusters on the power grid's database,
+# sizes the slice's clock root for the tree's insertion goal, and opens the
+# top's areas kept free of logic to fill once the top is routed. The spare
 # step runs the scan swap and global placement stages as a trial, with the
 # router's command in PLACE_COMMAND.
 GRADE_AFTER_SCRIPT_5_grid := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares.tcl)
@@ -116,6 +117,8 @@ GRADE_AFTER_TOOLS_5_grid  := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares.t
                              flow/scan_swap.tcl flow/gplace.tcl)
 GRADE_AFTER_SCRIPT_10_cts := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_trim.tcl)
 GRADE_AFTER_TOOLS_10_cts  := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_trim.tcl)
+GRADE_AFTER_SCRIPT_12_route_top := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares_route.tcl)
+GRADE_AFTER_TOOLS_12_route_top  := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares_route.tcl)
 
 # The top's stages up to its routed and extracted database lie in a folder
 # of their own. Its hold repair then writes the top's final folder.
