@@ -22,6 +22,8 @@ include flow/handoff.mk
 include flow/eco_top.mk
 include flow/grade_1100.mk
 include flow/grade_1100_checks.mk
+include flow/grade_1100_spare.mk
+include flow/spare_checks.mk
 include flow/mtbf.mk
 -include tb/tb.mk
 -include model/model.mk

@@ -19,6 +19,10 @@ class Failed(Exception):
     """A missing or unreadable input, which fails the check."""
 
 
+class NotCompared(Exception):
+    """A part of the check that the run leaves out on purpose."""
+
+
 def read_text(path):
     try:
         return pathlib.Path(path).read_text()
@@ -449,6 +453,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--insertion-only", action="store_true",
+                        help="compare the clock insertion alone, as before routing, where no abstract is written")
     args = parser.parse_args()
 
     grade_dir, release_dir = pathlib.Path(args.grade), pathlib.Path(args.release)
@@ -456,14 +462,20 @@ def main():
     misses = []
 
     print()
+    if args.insertion_only:
+        print("abstract: not compared, insertion only")
     print(f"{'abstract':<52} {'grade':>20} {'release':>20}  verdict")
     try:
+        if args.insertion_only:
+            raise NotCompared
         grade = read_abstract(grade_dir / f"{args.design}.lef", args.design)
         release = read_abstract(release_dir / f"{args.design}.lef", args.design)
         rows, found = compare_abstracts(grade, release)
         for figure, grade_text, release_text, good in rows:
             print(f"{figure:<52} {grade_text:>20} {release_text:>20}  {'pass' if good else 'FAIL'}")
         misses += found
+    except NotCompared:
+        print(f"{'abstract':<52} {'-':>20} {'-':>20}  not compared")
     except Failed as error:
         print(f"{'abstract':<52} {'unread':>20} {'unread':>20}  FAIL")
         misses.append(str(error))

@@ -1,0 +1,2 @@
+# The TT rising edge row is lost
+/^TT\trise\t/d
