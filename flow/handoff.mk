@@ -11,6 +11,7 @@ HANDOFF_RELEASE ?= 1.0
 HANDOFF_TOP_1.0 := kiskadee_psb
 HANDOFF_TOP_1.1 := kiskadee_psb_eco
 HANDOFF_TOP_2.0 := kiskadee_psb
+HANDOFF_TOP_2.1 := kiskadee_psb
 
 # Release 2.0 is the 1.1 GHz grade, with both levels built anew under a root
 # of their own. Its settings, func constraints and sign-off reports carry the
@@ -18,12 +19,22 @@ HANDOFF_TOP_2.0 := kiskadee_psb
 HANDOFF_ROOT_2.0   := $(BUILD)/grade_1100
 HANDOFF_SUFFIX_2.0 := _1100
 
-HANDOFF_TOP       := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
-HANDOFF_ROOT      := $(or $(HANDOFF_ROOT_$(HANDOFF_RELEASE)),$(BUILD))
-HANDOFF_SUFFIX    := $(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
-HANDOFF_SLICE_DIR := $(HANDOFF_ROOT)/psb_slice
-HANDOFF_TOP_DIR   := $(HANDOFF_ROOT)/$(HANDOFF_TOP)
-HANDOFF_DIR       ?= $(BUILD)/handoff$(if $(filter-out 1.0,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+# Release 2.1 is release 2.0 laid out again with ECO spare cells. Its
+# settings and sign-off reports carry a suffix of their own, and it keeps
+# release 2.0's constraints. Its folder adds the files of its spare cells.
+HANDOFF_ROOT_2.1       := $(BUILD)/grade_1100_spare
+HANDOFF_SUFFIX_2.1     := _1100_spare
+HANDOFF_SDC_SUFFIX_2.1 := _1100
+HANDOFF_SPARES_2.1     := spare_map.tsv near_critical_ends.tsv
+
+HANDOFF_TOP        := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
+HANDOFF_ROOT       := $(or $(HANDOFF_ROOT_$(HANDOFF_RELEASE)),$(BUILD))
+HANDOFF_SUFFIX     := $(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
+HANDOFF_SDC_SUFFIX := $(or $(HANDOFF_SDC_SUFFIX_$(HANDOFF_RELEASE)),$(HANDOFF_SUFFIX))
+HANDOFF_SPARES     := $(HANDOFF_SPARES_$(HANDOFF_RELEASE))
+HANDOFF_SLICE_DIR  := $(HANDOFF_ROOT)/psb_slice
+HANDOFF_TOP_DIR    := $(HANDOFF_ROOT)/$(HANDOFF_TOP)
+HANDOFF_DIR        ?= $(BUILD)/handoff$(if $(filter-out 1.0,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 
 SLICE_SIGNOFF_DIR := $(BUILD)/signoff/psb_slice$(HANDOFF_SUFFIX)
 TOP_SIGNOFF_DIR   := $(BUILD)/signoff/$(HANDOFF_TOP)$(HANDOFF_SUFFIX)
@@ -33,7 +44,7 @@ HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_DIR)/psb_slice.lef $(foreach corner,$(VIE
 # The die's core clock runs at the release's period, as its top func
 # constraints set it
 HANDOFF_CORE_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' \
-                          constraints/kiskadee_psb$(HANDOFF_SUFFIX).func.sdc)
+                          constraints/kiskadee_psb$(HANDOFF_SDC_SUFFIX).func.sdc)
 
 HANDOFF_MODES    := func shift
 READBACK_CORNERS := SS FF
@@ -120,16 +131,16 @@ $(GATE_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
 # Each level's constraints for each mode and corner, read as sign-off reads
 # them and written out with every port reference resolved to a number, so
 # that nothing outside the file is sourced. A release's suffix names its
-# settings and its func constraints.
+# settings, and its constraint suffix its func constraints.
 # $(call handoff_sdc_rules,LEVEL,LEVEL_DIR,SIGNOFF_DIR,EXTRA_INPUTS)
 define handoff_sdc_rules
 $(2)/handoff/$(1).%.sdc: $(2)/final.def $(2)/handoff/signoff.tsv $(GATE_LIBS) flow/handoff_sdc.tcl \
-        flow/common.tcl flow/corners.tcl $(4) constraints/$(1)$(HANDOFF_SUFFIX).func.sdc constraints/$(1).shift.sdc
+        flow/common.tcl flow/corners.tcl $(4) constraints/$(1)$(HANDOFF_SDC_SUFFIX).func.sdc constraints/$(1).shift.sdc
 	@mkdir -p $$(@D)
 	@mode=$$(word 1,$$(subst ., ,$$*)); corner=$$(word 2,$$(subst ., ,$$*)); \
 	echo "handoff sdc: $(1) $$$$mode $$$$corner"; \
 	LEVEL=$(1)$(HANDOFF_SUFFIX) LEVEL_DIR=$(2) BUILD_ROOT=$(HANDOFF_ROOT) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1)$$(if $$(filter func.%,$$*),$(HANDOFF_SUFFIX)).$$$$mode.sdc \
+	FLOW_THREADS=$(FLOW_THREADS) PYTHON=$(PYTHON) SDC_FILE=constraints/$(1)$$(if $$(filter func.%,$$*),$(HANDOFF_SDC_SUFFIX)).$$$$mode.sdc \
 	MODE=$$$$mode CORNER=$$$$corner SPEF=$(3)/parasitics/SS.spef GATE_LIB_DIR=$(GATE_LIB_DIR) \
 	OUT=$$@ ARRIVALS=$(2)/handoff/arrivals.$$*.tsv \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
@@ -147,6 +158,32 @@ TOP_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),k
 handoff-sdc: $(addprefix $(HANDOFF_SLICE_DIR)/handoff/,$(SLICE_SDCS)) $(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(TOP_SDCS))
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A release with spare cells hands off the map of both levels' clusters and
+# the top's ends under NEAR_CRITICAL_PS of setup slack in func at SS, each
+# placed against its nearest cluster. The slack comes from the top's
+# sign-off run on the DEF that is handed off.
+NEAR_CRITICAL_PS := 100
+TOP_SLACKS       := $(TOP_SIGNOFF_DIR)/timing/func/SS/sta.tsv
+
+HANDOFF_SPARE_WORDS = --platform $(PLATFORM_DIR) \
+                      --slice-dir $(HANDOFF_SLICE_DIR) --slice-settings flow/psb_slice$(HANDOFF_SUFFIX).cfg.tcl \
+                      --top-dir $(HANDOFF_TOP_DIR) --top-settings flow/kiskadee_psb$(HANDOFF_SUFFIX).cfg.tcl \
+                      --report $(TOP_SIGNOFF_DIR)/report.json --under-ps $(NEAR_CRITICAL_PS)
+
+ifneq ($(HANDOFF_SPARES),)
+$(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(HANDOFF_SPARES)) &: scripts/handoff_spares.py \
+        $(foreach dir,$(HANDOFF_SLICE_DIR) $(HANDOFF_TOP_DIR),$(dir)/final.def $(dir)/chains.json) \
+        $(HANDOFF_SLICE_DIR)/psb_slice.lef flow/psb_slice$(HANDOFF_SUFFIX).cfg.tcl \
+        flow/kiskadee_psb$(HANDOFF_SUFFIX).cfg.tcl $(TOP_SIGNOFF_DIR)/report.json $(TOP_SLACKS)
+	@mkdir -p $(HANDOFF_TOP_DIR)/handoff
+	$(PYTHON) scripts/handoff_spares.py $(HANDOFF_SPARE_WORDS) --slacks $(TOP_SLACKS) \
+	    --map $(HANDOFF_TOP_DIR)/handoff/spare_map.tsv --ends $(HANDOFF_TOP_DIR)/handoff/near_critical_ends.tsv
+endif
+
+# ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
 
@@ -156,7 +193,7 @@ SLICE_HANDOFF = psb_slice.lef:$(HANDOFF_SLICE_DIR)/psb_slice.lef \
                 psb_slice.v:$(HANDOFF_SLICE_DIR)/final.v psb_slice.spef:$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
                 psb_slice.odb:$(HANDOFF_SLICE_DIR)/final.odb psb_slice.def:$(HANDOFF_SLICE_DIR)/final.def \
                 psb_slice.gds:$(HANDOFF_SLICE_DIR)/final.gds \
-                psb_slice.func.sdc:constraints/psb_slice$(HANDOFF_SUFFIX).func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
+                psb_slice.func.sdc:constraints/psb_slice$(HANDOFF_SDC_SUFFIX).func.sdc psb_slice.shift.sdc:constraints/psb_slice.shift.sdc \
                 $(foreach file,$(SLICE_SDCS),$(file):$(HANDOFF_SLICE_DIR)/handoff/$(file))
 
 TOP_HANDOFF   = kiskadee_psb.lef:$(HANDOFF_TOP_DIR)/kiskadee_psb.lef \
@@ -164,9 +201,12 @@ TOP_HANDOFF   = kiskadee_psb.lef:$(HANDOFF_TOP_DIR)/kiskadee_psb.lef \
                 kiskadee_psb.v:$(HANDOFF_TOP_DIR)/final.v kiskadee_psb.spef:$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
                 kiskadee_psb.odb:$(HANDOFF_TOP_DIR)/final.odb kiskadee_psb.def:$(HANDOFF_TOP_DIR)/final.def \
                 kiskadee_psb.gds:$(HANDOFF_TOP_DIR)/final.gds \
-                kiskadee_psb.func.sdc:constraints/kiskadee_psb$(HANDOFF_SUFFIX).func.sdc \
+                kiskadee_psb.func.sdc:constraints/kiskadee_psb$(HANDOFF_SDC_SUFFIX).func.sdc \
                 kiskadee_psb.shift.sdc:constraints/kiskadee_psb.shift.sdc \
                 $(foreach file,$(TOP_SDCS),$(file):$(HANDOFF_TOP_DIR)/handoff/$(file))
+ifneq ($(HANDOFF_SPARES),)
+TOP_HANDOFF  += $(foreach file,$(HANDOFF_SPARES),$(file):$(HANDOFF_TOP_DIR)/handoff/$(file))
+endif
 
 # Check reports that join the folder once the checks have passed
 SLICE_REPORTS = sdc_check.txt:$(HANDOFF_SLICE_DIR)/handoff/sdc_check.txt
@@ -174,7 +214,7 @@ TOP_REPORTS   = sdc_check.txt:$(HANDOFF_TOP_DIR)/handoff/sdc_check.txt \
                 $(foreach corner,$(READBACK_CORNERS),view_readback_$(corner).txt:$(HANDOFF_TOP_DIR)/handoff/view_readback_$(corner).txt)
 
 .PHONY: handoff
-handoff: $(HANDOFF_SLICE_BUILD) $(HANDOFF_TOP_BUILD) handoff-sdc
+handoff: $(HANDOFF_SLICE_BUILD) $(HANDOFF_TOP_BUILD) handoff-sdc $(addprefix $(HANDOFF_TOP_DIR)/handoff/,$(HANDOFF_SPARES))
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/psb_slice $(HANDOFF_DIR)/kiskadee_psb
 	@for item in $(SLICE_HANDOFF); do cp $${item#*:} $(HANDOFF_DIR)/psb_slice/$${item%%:*} || exit 1; done
@@ -267,8 +307,9 @@ handoff-views-check:
 
 # Each case edits a copy of hand-off files as its edit.json says, and the
 # check on that copy must fail on the line that its expect file names.
-HANDOFF_SDC_CASES  = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_sdc_*/edit.json))))
-HANDOFF_VIEW_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_view_*/edit.json))))
+HANDOFF_SDC_CASES   = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_sdc_*/edit.json))))
+HANDOFF_VIEW_CASES  = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_view_*/edit.json))))
+HANDOFF_SPARE_CASES = $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/handoff_spares_*/sta.tsv.sed))))
 
 # $(call handoff_case,CASE,TARGET)
 define handoff_case
@@ -296,8 +337,20 @@ handoff-case-view-%:
 	$(call view_readback,$(HANDOFF_CASE_DIR)/$*,SS,$(HANDOFF_CASE_DIR)/$*/readback.txt,$(HANDOFF_CASE_DIR)/$*/readback.log) \
 	    || { grep -E '^view readback:|^Error|ERROR' $(HANDOFF_CASE_DIR)/$*/readback.log; exit 1; }
 
+# The spare cases edit a copy of the top's slack report with their sed
+# script, and the listing must stop on it. Only a release with spare cells
+# runs them.
+handoff-case-spares-%:
+	@mkdir -p $(HANDOFF_CASE_DIR)/$*
+	sed -f tests/cases/$*/sta.tsv.sed $(TOP_SLACKS) > $(HANDOFF_CASE_DIR)/$*/sta.tsv
+	@if cmp -s $(TOP_SLACKS) $(HANDOFF_CASE_DIR)/$*/sta.tsv; then echo "$*: the edit changes nothing"; exit 1; fi
+	$(PYTHON) scripts/handoff_spares.py $(HANDOFF_SPARE_WORDS) --slacks $(HANDOFF_CASE_DIR)/$*/sta.tsv \
+	    --map $(HANDOFF_CASE_DIR)/$*/spare_map.tsv --ends $(HANDOFF_CASE_DIR)/$*/near_critical_ends.tsv
+
 .PHONY: handoff-cases
 handoff-cases:
 	@if [ -z "$(HANDOFF_SDC_CASES)" ] || [ -z "$(HANDOFF_VIEW_CASES)" ]; then echo "handoff-cases: cases missing"; exit 1; fi
+	$(if $(HANDOFF_SPARES),@if [ -z "$(HANDOFF_SPARE_CASES)" ]; then echo "handoff-cases: spare cases missing"; exit 1; fi)
 	$(foreach case,$(HANDOFF_SDC_CASES),$(call handoff_case,$(case),handoff-case-sdc-$(case)))
 	$(foreach case,$(HANDOFF_VIEW_CASES),$(call handoff_case,$(case),handoff-case-view-$(case)))
+	$(foreach case,$(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_CASES)),$(call handoff_case,$(case),handoff-case-spares-$(case)))
