@@ -67,12 +67,14 @@ set spare_slack_groups {
 # spare_domain_reach um, takes its flop on noc_clk and joins the NoC
 # chains, which serve that area; any other takes clk. clk flops at the
 # leg's north end, 161 and 172 um from the scan pins, had made the stitch
-# stop, so the area reaches the leg's west edge (the drain FIFO's west
-# column stands 21.7 um from it).
+# stop. The area also reaches down the leg past the scan pins, so that no
+# clk spare flop is among the flops nearest those pins (within 78 um in
+# run R39), which open and close the clk chains: with three spares among
+# them, chain 1 was left to end 174 um from its pin.
 set spare_clocks           {clk noc_clk}
 set spare_default_clock    clk
 set spare_clock_areas      {noc_clk fakeregfile_64x64}
-set spare_domain_reach     22.0
+set spare_domain_reach     70.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
