@@ -31,10 +31,14 @@ set spare_place_margin     0.5
 
 # The lower west leg west of the leg's logic holds no cell in release 2.0
 # (run R37), because the placer keeps the leg's logic by the FIFO columns
-# and the spine. Release 2.1 keeps it free of logic by a placement
-# blockage, in um, so that no spare stands where no change can need one;
-# the scan stitch had stopped on a 197 um hop to a spare flop there.
-set spare_free_boxes       {{0.0 0.0 60.0 120.0}}
+# and the spine, but for the clock root's port buffer and mux and a few
+# repair buffers in the rows along the south edge, at the clk and rst_n
+# pins. Release 2.1 keeps the part above those rows free of logic by a
+# placement blockage, in um, so that no spare stands where no change can
+# need one; the scan stitch had stopped on a 197 um hop to a spare flop
+# there. Blocked down to the edge, it pushed the clock root away from its
+# pin and made the whole clk tree 30 ps later.
+set spare_free_boxes       {{0.0 10.8 60.0 120.0}}
 
 # The 3.8 um of rows above the slices hold a few buffers in release 2.0
 # (run R37) and lie 145 um from the spine's registers, so a spare flop there
