@@ -81,6 +81,18 @@ set spare_clock_areas      {noc_clk fakeregfile_64x64}
 set spare_domain_reach     70.0
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The flops nearest the scan pins close the clk chains, four a chain in
+# distance order, and a chain must not end on a synchronizer's first stage.
+# In release 2.1's placement the drain FIFO's read synchronizers are the
+# fifth to eighth nearest, so chain 1 took four first stages, ended on the
+# nearest flop that could end it, 173 um from its pin, and the stitch
+# stopped. With five a chain, every chain takes one that can end it.
+set scan_escort_flops    5
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
