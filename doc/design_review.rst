@@ -622,3 +622,128 @@ specification gives the grade).
      - minor
      - Ties round up every time, and the count is declared static.
      - All twelve runs at 0.909 ns, rise to rise exactly 909 ps (run R32)
+
+
+4 ECO spare cells (release 2.1)
+===============================
+
+The plan's section on the spare fabric of release 2.1 was reviewed once by
+reading the requirements, the whole plan, the README and pending list at
+release 2.0, the specification's floorplan and size sections, the flow's
+scan and don't-use settings and the sign-off command's help, which gave
+findings H1 to H6. Findings K1 to K4 come from release 2.1's first builds
+(run R38), and K5 and K6 from the first steps of its closing run (R39).
+Section 19 of the specification gives the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - H1
+     - Spare flops with clock, scan enable and scan input tied stop the
+       scan stitch (flops with no clock), or, filtered out, leave scan
+       flops on no chain and an ECO register outside every chain.
+     - serious
+     - The spare flop is an ordinary scanned sink: clock on an ungated
+       root of its area's clock, scan enable on ``scan_en``, stitched into
+       a chain of its clock. Only its data input is tied.
+     - Shift simulation through every chain of both levels and the
+       floorplan and scan check of the placed slice (run R39)
+   * - H2
+     - An added register could not be closed in metal only: the nearest
+       leaf is gated, a new hop leaves hold short with no delay cell, and
+       a west-leg spare can sit nearest a NoC chain.
+     - serious
+     - With H1 the clock, chain and hop exist from release 2.1 on, and
+       each cluster holds a hold cell. A cluster in the FIFOs' area takes
+       its flop on ``noc_clk``.
+     - Own spare check (contents, flop clock and chain of every cluster)
+       and hold at FF in both modes in sign-off (run R39)
+   * - H3
+     - Four clusters a slice and 30 at the top cannot give the 30 um reach.
+     - serious
+     - The clusters are placed by a cover of the level's sites, which gives
+       eight a slice and about 47 at the top for the area rule, with the
+       instance budget counted again.
+     - Own spare check: area reach of each level, failing on a slice with
+       one cluster removed; own instance count (run R39)
+   * - H4
+     - A spare 30 um away adds 70 to 120 ps, against +13.0 ps on the top's
+       worst path.
+     - serious
+     - Clusters within 10 um of the control registers of the spine's
+       input, skid and issue stages and the slot manager's issue logic,
+       placed from a trial of the flow's own placement. The hand-off lists
+       every end under 100 ps with its distance to the nearest cluster.
+     - Own spare check's slack reach, and the hand-off's listing (run R39)
+   * - H5
+     - Seven planned spares were fractional-drive cells, which the
+       don't-use list bars for pin access.
+     - minor
+     - x1 cells for every logic spare.
+     - Routing, antenna, DRC and LVS in sign-off of both levels (run R39)
+   * - H6
+     - The drop-in on both clock edges had no means: release 2.0's slice
+       took the falling edge 13 ps late and the rising edge 6 ps late, and
+       the top's lead corrects one edge only.
+     - minor
+     - The slice's tree of SLVT buffers with its root sized for release
+       1.0's earliest-register insertion, within 3 ps on both edges at SS
+       and TT after the tree stage, and the top's views compared with
+       release 1.1's before routing.
+     - ``check-tree-slice-1100``, ``check-dropin-early-1100`` and
+       ``check-dropin-1100`` on release 2.1 (run R39)
+   * - K1
+     - The spares' tie net and tie cell took the same name,
+       ``spare_NN_tie``, and the netlist reader of sign-off's logic group
+       stopped on it.
+     - serious
+     - The tie cell's role is ``tielo``, and its net keeps
+       ``spare_NN_tie``.
+     - Sign-off's logic group on the slice (run R38)
+   * - K2
+     - An allowance for the spares' constant outputs matched nothing and
+       failed, because their outputs are open.
+     - minor
+     - No allowance; the configurations say why.
+     - Sign-off's structure check on the slice (run R38)
+   * - K3
+     - The top's scan stitch stopped on hops of 161 to 197 um to spare
+       flops in the empty lower west leg, in the rows above the slices and
+       at the leg's north end.
+     - serious
+     - The lower west leg and the rows above the slices, empty in release
+       2.0, are kept free of logic, and clusters in the FIFOs' area take
+       ``noc_clk``.
+     - Scan stitch of the top: longest hop under 150 um (run R39)
+   * - K4
+     - Soft blockages over the free areas let the repair's buffers in
+       (seven cells), and hard ones over whole rows put the tap cells under
+       a blockage, which fails the placement check.
+     - minor
+     - The areas are blocked row by row between their tap cells and made
+       soft after routing so that fill covers their rows.
+     - Own spare check: no cell but taps and fill in the free areas (run
+       R39)
+   * - K5
+     - The lower west leg's free area, blocked down to the south edge,
+       pushed the ``clk`` port's buffer and the root mux away from the pin,
+       made the whole ``clk`` tree 30 ps later at the tree stage, and left
+       -24.9 ps at ``u_slice3/rst_n`` on the global routes.
+     - serious
+     - The free area starts 10.8 um above the south edge.
+     - Top's tree stage and sign-off slack (run R39)
+   * - K6
+     - In release 2.1's placement the four flops that close ``clk`` chain 1
+       were all drain FIFO read synchronizers' first stages, so the chain
+       ended 173 um from its pin and the stitch stopped. ``clk`` spare
+       flops near the scan pins had done the same to the chain before.
+     - serious
+     - Five flops close each chain, and clusters within 70 um of the FIFOs'
+       macros take ``noc_clk``.
+     - Scan stitch of the top and the shift simulation (run R39)

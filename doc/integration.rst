@@ -414,7 +414,7 @@ earliest and 22 ps at the latest ``clk`` register at SS.
 1.3 Later releases
 ------------------
 
-``make handoff HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=2.0`` writes the
+``make handoff HANDOFF_RELEASE=1.1``, ``2.0`` or ``2.1`` writes the
 folder of a later release with the same file names, constraints by mode and
 corner, checks and manifest as release 1.0. Release 1.0 rebuilds both
 levels in the target, and release 1.1 the slice that it shares with release
@@ -448,6 +448,13 @@ the folders and inputs of each release. Every release reads
      - ``build/signoff/psb_slice_1100``, ``build/signoff/kiskadee_psb_1100``
      - ``LEVEL_1100.func.sdc``, ``LEVEL_1100.cfg.tcl``
      - ``build/handoff-2.0``
+   * - 2.1
+     - ``build/grade_1100_spare/psb_slice``,
+       ``build/grade_1100_spare/kiskadee_psb``
+     - ``build/signoff/psb_slice_1100_spare``,
+       ``build/signoff/kiskadee_psb_1100_spare``
+     - ``LEVEL_1100.func.sdc``, ``LEVEL_1100_spare.cfg.tcl``
+     - ``build/handoff-2.1``
 
 Release 1.1 is an ECO of the top alone, with release 1.0's slice and
 constraints. Its folder was built in run R31 (section 1).
@@ -723,6 +730,16 @@ hand-off file are the grade's own. A die built for release 1.1 takes
 release 2.0's views in their place, and its ``clk`` tree must reach the
 block at 1.1 GHz. The minimum reset length of 16 cycles of each clock is
 14.5 ns of ``clk`` and 20 ns of ``noc_clk`` at the grade.
+
+Release 2.1 is release 2.0 laid out again with a fabric of ECO spare cells
+in both levels (section 12), built by ``make signoff-1100-spare``. Its
+function, ports, pins, outline, constraints and clock periods are release
+2.0's, and a die built for release 1.1 or 2.0 takes release 2.1's views in
+their place. Its slice takes the clock within 3 ps of release 1.0's slice
+at its earliest register on both edges, so its views hold release 1.1's
+clock insertion on both edges of ``clk``. A change after release 2.1 can
+be made in metal and via layers alone with the spares, as section 12
+describes.
 
 11 Synchronizer mean time between failures
 ==========================================
@@ -1034,3 +1051,171 @@ not simulated:
 The resolution times of section 11.2 leave out the paths between the stages
 (section 11.3), and the toggle rates are bounds from the RTL's function, not
 measured activity.
+
+12 Metal-only changes
+=====================
+
+Release 2.1 is release 2.0 laid out again with a fabric of ECO spare cells
+in both levels, so that a later change of function or timing can be made in
+the metal and via layers alone. Its function, ports and constraints are
+release 2.0's, and its sign-off configurations are ``psb_slice_1100_spare``
+and ``kiskadee_psb_1100_spare``.
+
+12.1 Spare clusters
+-------------------
+
+The spare cells stand in clusters of 13 cells over two rows of their level.
+Each cell is named ``spare_NN_ROLE``, where ``NN`` is the cluster's index,
+and every cell is ``FIXED``. Each cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Roles
+     - Cell
+     - Use
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - Inverter
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - Buffer
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - Two-input NAND
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - Two-input NOR
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - AND-OR-invert, two pairs
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - OR-AND-invert
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - Exclusive OR
+   * - ``hold``
+     - ``HB1xp67_ASAP7_75t_L``
+     - Delay on a short path (section 12.3)
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - Scan flip-flop (section 12.3)
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - Low tie of the cluster
+
+The tie cell drives the net ``spare_NN_tie``, which holds every input of
+the cluster's combinational cells and the data input of its flop. The
+outputs of the combinational cells are open. The flop is an ordinary scan
+sink. Its clock pin is on the ungated tree of its clock domain, its scan
+enable on ``scan_en``, and its scan input and output on a chain of the
+level's ``chains.json``. A top cluster within 22 um of the FIFOs' macros has
+its flop on ``noc_clk`` and on a ``noc_clk`` chain, and every other
+cluster's flop is on ``clk``.
+
+The slice's clusters lie in each of the four instances ``u_slice0`` to
+``u_slice3``, and the top's own clusters lie in the rest of the top. The
+number of clusters, their places and the clock net and chain of each flop
+are those of the hand-off's spare map (section 12.5).
+
+12.2 Reach
+----------
+
+Every standard-cell site of a level, outside its macros, blocks and
+placement blockages, lies within 30 um (Manhattan) of the centre of one of
+the level's clusters. In the top, the control registers of the spine's
+input, skid and issue stages and of the slot manager's issue logic lie
+within 10 um of one. These are the rules that the fabric is
+placed to, and the own spare checks of release 2.1 measure them on each
+level's final layout.
+
+A spare joins a path with the wire to the cluster and back. The fabric was
+planned on an allowance of 70 to 120 ps at SS for a spare 30 um from the
+path that it joins, so a change can meet timing only at ends that have that
+much setup slack to give, or by a nearer cluster. The hand-off's listing of
+near-critical ends gives each such end of the top with its slack and its
+distance to the nearest cluster (section 12.5).
+
+12.3 Using a spare
+------------------
+
+A combinational spare is connected as follows:
+
+* each input that the change uses is cut from the tie net and wired to its
+  new driver,
+* the output is wired to its loads,
+* every input that the change leaves unused stays on the tie net, so that no
+  input floats.
+
+Because the tie is low, a cell used with fewer inputs must keep only inputs
+that may be held low: one input of ``nor2`` or ``xor2``, one of the OR
+inputs ``A1`` and ``A2`` of ``oai21``, or one AND pair of ``aoi22``. A
+``nand2`` with an input held low gives a constant 1.
+
+The spare flop is used by cutting its data input from the tie net and
+wiring it to the new data. Its clock, its scan enable and its place on its
+chain stay as they are, so the chains keep the lengths and order of release
+2.1. Its only output is the inverting ``QN`` (section 7), which drives the
+chain's next scan input and takes the new loads beside it.
+
+The hold cell delays a data path that the change leaves short for hold. It
+goes on the data side next to the capturing register, as the delay cells of
+release 1.1's ECO do (section 10).
+
+A change inside the slice is made to the one hardened slice, so all four
+instances take it, and both levels are built and signed off again.
+
+12.4 Sign-off of a change
+-------------------------
+
+A change is signed off by the installed sign-off command on its level. The
+level's configuration then holds the block's frozen table, whose start is
+release 2.1's final layout of the level, which keeps the base layers, the
+pins and the outline, and which lists the metal and via layers that the
+change rewires. The limits and the constraints of release 2.1 stay as they
+are.
+
+12.5 Hand-off files
+-------------------
+
+``make handoff HANDOFF_RELEASE=2.1`` builds release 2.1's folder,
+``build/handoff-2.1``, as release 2.0's is built (section 1.3), from the
+layouts under ``build/grade_1100_spare``, the sign-off reports under
+``build/signoff/psb_slice_1100_spare`` and
+``build/signoff/kiskadee_psb_1100_spare``, the settings
+``LEVEL_1100_spare.cfg.tcl`` and release 2.0's constraints
+(``LEVEL_1100.func.sdc`` and ``LEVEL.shift.sdc``). The folder holds two
+more files in ``kiskadee_psb``, listed below with the manifest's other
+files. Both are written by ``scripts/handoff_spares.py``, which stops
+without writing either if an input is missing, a row of the slack report
+cannot be read or an end of it cannot be placed in the top's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``spare_map.tsv``
+     - Every cluster of each level: its index, the centre and bounding box
+       of its cells (um), whether it is complete, its tie net, its cells
+       by role and master, and its flop's clock net, chain, clock domain
+       and place on the chain counted from the scan input. The slice's
+       clusters are given once, in the slice's own frame, and the header
+       gives the place and orientation of each slice instance.
+   * - ``near_critical_ends.tsv``
+     - Every end of the top whose worst setup or recovery slack in ``func``
+       at SS is under 100 ps in the top's sign-off of the handed-off DEF,
+       with its check, slack, worst path's start, place (um) and the
+       Manhattan distance to the centre of the nearest complete cluster of
+       its level.
+
+A cluster is complete when it holds every role of section 12.1 with its
+cell, ``FIXED``, and its tie net, and when its flop's clock pin is on a net.
+An end is placed at its pin, and a port at its pin on the outline. The top
+times the slices by their views, so an end inside a slice stands in the
+listing as the slice pin that the top's path reaches, and its distance is
+measured to the clusters of that slice instance, placed by the instance.
+The slice's own ends are not listed, and its sign-off timing gives them.
