@@ -63,3 +63,17 @@ check-spares-cases:
 	    && grep -q '^spares: PASS' $$log; then echo "spares_real_slice: passes as it must"; \
 	else tail -n 20 $$log; echo "spares_real_slice: failed, where it must pass"; exit 1; fi
 	$(foreach case,$(SPARE_CASES),$(call expect_failure,$(case),spare-case-$(case))$(newline))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Each level's layout picture with its clusters marked, the slack rule's
+# apart, as the run records keep them
+.PHONY: spare-pictures-1100-spare
+spare-pictures-1100-spare:
+	$(PYTHON) scripts/spare_overlay.py --picture $(SPARE_SLICE_DIR)/reports/final.png --def $(SPARE_SLICE_DIR)/final.def \
+	    --out $(SPARE_ROOT)/reports/slice_spares.png
+	$(PYTHON) scripts/spare_overlay.py --picture $(SPARE_TOP_DIR)/reports/final.png --def $(SPARE_TOP_DIR)/final.def \
+	    --slack $$(awk '$$6 == "slack" {print $$2}' $(SPARE_ROOT)/kiskadee_psb_route/spares_slack_*.plan.tcl) \
+	    --out $(SPARE_ROOT)/reports/top_spares.png
