@@ -37,6 +37,25 @@ kiskadee_psb_1100,setup_slack_ns,0.017639
 kiskadee_psb_1100,synth_cells,23133
 kiskadee_psb_1100,timed_endpoints,43326
 kiskadee_psb_1100,wire_length_um,933459
+kiskadee_psb_1100_spare,bench_cycles,4709
+kiskadee_psb_1100_spare,bench_lanes,8
+kiskadee_psb_1100_spare,bench_rows_per_kcycle,1000
+kiskadee_psb_1100_spare,bench_virus_end_ns,3375
+kiskadee_psb_1100_spare,bench_virus_start_ns,1103
+kiskadee_psb_1100_spare,cell_area_um2,7245.49
+kiskadee_psb_1100_spare,core_area_um2,115919
+kiskadee_psb_1100_spare,die_area_um2,116657
+kiskadee_psb_1100_spare,excepted_endpoints,116
+kiskadee_psb_1100_spare,exceptions,13
+kiskadee_psb_1100_spare,hold_slack_ns,0.012619
+kiskadee_psb_1100_spare,max_delays_ns,0.909
+kiskadee_psb_1100_spare,period_ns,0.909
+kiskadee_psb_1100_spare,power_mw,216.743
+kiskadee_psb_1100_spare,row_rate,1000
+kiskadee_psb_1100_spare,setup_slack_ns,0.026281
+kiskadee_psb_1100_spare,synth_cells,23145
+kiskadee_psb_1100_spare,timed_endpoints,43462
+kiskadee_psb_1100_spare,wire_length_um,929329
 kiskadee_psb_eco,bench_cycles,4276
 kiskadee_psb_eco,bench_lanes,8
 kiskadee_psb_eco,bench_rows_per_kcycle,1000
@@ -90,3 +109,20 @@ psb_slice_1100,setup_slack_ns,0.043133
 psb_slice_1100,synth_cells,14639
 psb_slice_1100,timed_endpoints,16044
 psb_slice_1100,wire_length_um,148905
+psb_slice_1100_spare,bench_cycles,4709
+psb_slice_1100_spare,bench_lanes,8
+psb_slice_1100_spare,bench_rows_per_kcycle,1000
+psb_slice_1100_spare,bench_virus_end_ns,3375
+psb_slice_1100_spare,bench_virus_start_ns,1103
+psb_slice_1100_spare,cell_area_um2,2810.75
+psb_slice_1100_spare,core_area_um2,8181.09
+psb_slice_1100_spare,die_area_um2,8396.99
+psb_slice_1100_spare,excepted_endpoints,0
+psb_slice_1100_spare,exceptions,2
+psb_slice_1100_spare,hold_slack_ns,0.01198
+psb_slice_1100_spare,period_ns,0.909
+psb_slice_1100_spare,power_mw,38.0724
+psb_slice_1100_spare,setup_slack_ns,0.030164
+psb_slice_1100_spare,synth_cells,14639
+psb_slice_1100_spare,timed_endpoints,16060
+psb_slice_1100_spare,wire_length_um,148385
