@@ -736,10 +736,13 @@ in both levels (section 12), built by ``make signoff-1100-spare``. Its
 function, ports, pins, outline, constraints and clock periods are release
 2.0's, and a die built for release 1.1 or 2.0 takes release 2.1's views in
 their place. Its slice takes the clock within 3 ps of release 1.0's slice
-at its earliest register on both edges, so its views hold release 1.1's
-clock insertion on both edges of ``clk``. A change after release 2.1 can
-be made in metal and via layers alone with the spares, as section 12
-describes.
+at its earliest register on both edges, and its views' least ``clk``
+insertion lies within 10 ps of release 1.1's on both edges. Its latest
+``clk`` falling edge lies 15.8 ps earlier and its ``noc_clk`` insertion up
+to 16.8 ps later than release 1.1's at SS, against the 10 ps that a die
+may count on, and release 2.1 is not signed off (run R39). A change after
+release 2.1 can be made in metal and via layers alone with the spares, as
+section 12 describes.
 
 11 Synchronizer mean time between failures
 ==========================================

@@ -55,4 +55,7 @@ R35    synchronizer MTBF              b53fd65    model     n/a       n/a       n
 R36    grade top clock trials A to F  a3b4057    final     +9.0      0         +14.0 FF       n/a            n/a                147,785 inst.
 R37    clean runs, grade, releases    a3b4057    final     +13.0     0         +12.4 FF       n/a            0                  147,785 inst.
        grade again, drop-in fixed     f1b8d76    final     +13.0     0         +12.4 FF       n/a            0                  147,785 inst.
+R38    release 2.1, first builds      e039d6e    cts       n/a       n/a       n/a            n/a            n/a                8 + 61 to 78 clusters
+R39    release 2.1 closing run        4337f70    final     +26.3     0         +12.6 FF       n/a            0                  150,248 inst.
+       release layouts rebuilt        b5b7a94    final     n/a       n/a       n/a            n/a            n/a                R31, R37 checksums
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
