@@ -652,8 +652,8 @@ Section 19 of the specification gives the release.
      - The spare flop is an ordinary scanned sink: clock on an ungated
        root of its area's clock, scan enable on ``scan_en``, stitched into
        a chain of its clock. Only its data input is tied.
-     - Shift simulation through every chain of both levels and the
-       floorplan and scan check of the placed slice (run R39)
+     - Shift simulation: 16 top chains, 23,099 flops, and 4 slice chains
+       pass; the placed slice passes the floorplan and scan check (run R39)
    * - H2
      - An added register could not be closed in metal only: the nearest
        leaf is gated, a new hop leaves hold short with no delay cell, and
@@ -662,16 +662,18 @@ Section 19 of the specification gives the release.
      - With H1 the clock, chain and hop exist from release 2.1 on, and
        each cluster holds a hold cell. A cluster in the FIFOs' area takes
        its flop on ``noc_clk``.
-     - Own spare check (contents, flop clock and chain of every cluster)
-       and hold at FF in both modes in sign-off (run R39)
+     - Own spare check: every cluster of both levels complete, its flop
+       ungated and on a chain; hold at FF +12.0 ps (slice) and +12.6 ps
+       (top) in sign-off (run R39)
    * - H3
      - Four clusters a slice and 30 at the top cannot give the 30 um reach.
      - serious
      - The clusters are placed by a cover of the level's sites, which gives
        eight a slice and about 47 at the top for the area rule, with the
        instance budget counted again.
-     - Own spare check: area reach of each level, failing on a slice with
-       one cluster removed; own instance count (run R39)
+     - Own spare check: 100% of sites within 30 um on both levels, failing
+       on a slice with one cluster removed. Open: 150,248 instances against
+       149,500 (run R39)
    * - H4
      - A spare 30 um away adds 70 to 120 ps, against +13.0 ps on the top's
        worst path.
@@ -680,13 +682,14 @@ Section 19 of the specification gives the release.
        input, skid and issue stages and the slot manager's issue logic,
        placed from a trial of the flow's own placement. The hand-off lists
        every end under 100 ps with its distance to the nearest cluster.
-     - Own spare check's slack reach, and the hand-off's listing (run R39)
+     - Open: slack reach 9.1 to 11.2 um over the four groups against 10 um;
+       the listing gives 446 of 2,057 ends within 10 um (run R39)
    * - H5
      - Seven planned spares were fractional-drive cells, which the
        don't-use list bars for pin access.
      - minor
      - x1 cells for every logic spare.
-     - Routing, antenna, DRC and LVS in sign-off of both levels (run R39)
+     - Routing, DRC and LVS pass in sign-off of both levels (run R39)
    * - H6
      - The drop-in on both clock edges had no means: release 2.0's slice
        took the falling edge 13 ps late and the rising edge 6 ps late, and
@@ -696,8 +699,10 @@ Section 19 of the specification gives the release.
        1.0's earliest-register insertion, within 3 ps on both edges at SS
        and TT after the tree stage, and the top's views compared with
        release 1.1's before routing.
-     - ``check-tree-slice-1100``, ``check-dropin-early-1100`` and
-       ``check-dropin-1100`` on release 2.1 (run R39)
+     - Tree check: -1.6, -1.6 ps at SS and +1.3, +0.8 ps at TT. Drop-in:
+       least ``clk`` insertion -9.3 ps on both edges; open on ``clk``'s
+       latest fall (-15.8 ps) and ``noc_clk`` (+11.7 to +16.8 ps) at SS
+       (run R39)
    * - K1
      - The spares' tie net and tie cell took the same name,
        ``spare_NN_tie``, and the netlist reader of sign-off's logic group
@@ -720,7 +725,7 @@ Section 19 of the specification gives the release.
      - The lower west leg and the rows above the slices, empty in release
        2.0, are kept free of logic, and clusters in the FIFOs' area take
        ``noc_clk``.
-     - Scan stitch of the top: longest hop under 150 um (run R39)
+     - Scan stitch of the top: longest hop 141.0 um (run R39)
    * - K4
      - Soft blockages over the free areas let the repair's buffers in
        (seven cells), and hard ones over whole rows put the tap cells under
@@ -737,7 +742,8 @@ Section 19 of the specification gives the release.
        -24.9 ps at ``u_slice3/rst_n`` on the global routes.
      - serious
      - The free area starts 10.8 um above the south edge.
-     - Top's tree stage and sign-off slack (run R39)
+     - Tree stage: slices' target 483.4 ps, against 527.5 ps before; top
+       setup +26.3 ps in sign-off (run R39)
    * - K6
      - In release 2.1's placement the four flops that close ``clk`` chain 1
        were all drain FIFO read synchronizers' first stages, so the chain
@@ -746,4 +752,5 @@ Section 19 of the specification gives the release.
      - serious
      - Five flops close each chain, and clusters within 70 um of the FIFOs'
        macros take ``noc_clk``.
-     - Scan stitch of the top and the shift simulation (run R39)
+     - Stitch: longest hop 141.0 um; shift simulation of all 16 chains
+       (run R39)
