@@ -74,8 +74,8 @@ step                                                                   result
 ``make ir-feed-slice-1100-spare ir-maps-1100-spare``                   the slice fed at the top's M7 vias, and the drop maps
 ``make -k grade-own-checks-spare``                                     four checks missed, listed in section 4
 ``signoff run signoff/psb_slice_1100_spare.toml --release``            SIGNOFF PASS, 29 checks
-``signoff run signoff/kiskadee_psb_1100_spare.toml --release``         @TOP_RELEASE@
-``make handoff HANDOFF_RELEASE=2.1``                                   @HANDOFF@
+``signoff run signoff/kiskadee_psb_1100_spare.toml --release``         SIGNOFF FAIL on goals (``ir_drop_pct``), 29 passed, 2,796 s
+``make handoff HANDOFF_RELEASE=2.1``                                   stopped: the top's report is not a PASS, as it must
 =====================================================================  =====================================================================
 
 The top's sign-off gives::
@@ -93,6 +93,13 @@ and the drop-in check::
     noc_clk   SS     min  rise      0.0     231.2     214.4   +16.8  FAIL
     dropin: FAIL, 5 misses
 
+
+The checksums of release 2.1's layouts in this run::
+
+    092d9377b7c213fc8ababdd49bd27371  grade_1100_spare/psb_slice/final.def
+    14071557d008a5d282179daf9830c063  grade_1100_spare/psb_slice/final.gds
+    9d02c906abe561906b6a788877053098  grade_1100_spare/kiskadee_psb/final.def
+    564ca50fe8efaaa23983d3c9c1bdaa23  grade_1100_spare/kiskadee_psb/final.gds
 
 3 Figures
 ---------
