@@ -364,7 +364,7 @@ the release 1.0 files.
        section 3.4 did not count.
      - minor
      - The as-built lengths are derived again for the new structure, which
-       has no gap term, giving 6.25 ns for either pin (section 3.4).
+       has no gap term, giving about 7.25 ns for either pin (section 3.4).
      - ``make cdc-unit``: the metastable runs at 6.5 ns of each reset pass,
        and a sweep of the same runs failed at up to 6 ns
    * - S7.6

@@ -362,6 +362,8 @@ and the outputs' smaller differences were not analysed further. A die that
 times the block by its views therefore sees more slack than the block's own
 timing has, by the differences above, and must keep them in hand or time
 the block with its netlist, parasitics and the constraints of section 1.1.
+Crosstalk is neither repaired nor analysed, so no timing figure of this
+document includes coupling delay or noise.
 
 The views' clock tree arcs are compared below with the top's register
 arrivals (run R26). The view's insertion is read at the slew that the die's

@@ -66,6 +66,9 @@ The clock and reset ports are listed below.
      - NoC reset, active low, asynchronous, shared with the router's ends of
        both links
 
+The block is specified at these periods (``clk`` at 0.909 ns in releases 2.0
+and 2.1), at any phase between the two clocks.
+
 2.2 Update link
 ---------------
 
@@ -286,8 +289,10 @@ the order of acceptance, each sum rounded as in section 3.3.
 
 With eight lanes the block accepts one transfer in every cycle for as long
 as each transfer can take effect when it reaches the issue stage. With four
-lanes it accepts one row every two cycles on average. The link stalls, and
-no result changes, when:
+lanes it accepts one row every two cycles on average. An update issues no
+sooner than two cycles after the update before it, and a shrink or reserved
+operation may issue between them at no cost. At eight lanes every transfer
+takes one issue cycle. The link stalls, and no result changes, when:
 
 * an update or shrink waits for its fill (section 3.2),
 * a shrink waits for room in the drain job queue, which empties as drain
@@ -401,8 +406,9 @@ window, as follows.
   one, unless a reset came between the write and the fill. The fill's header
   is taken after the write, the shrink waits until the tile is filled, and
   the header is formed after the shrink.
-* A write whose header is sent on the fill link at or after the cycle in
-  which the packet's header appears on ``drain_data`` is not carried by it.
+* A write whose header is sent on the fill link at or after the ``noc_clk``
+  edge at which the packet's header is sent on the drain link is not carried
+  by it.
 * Between these bounds the packet carries the value of any write in the
   window, or the value in effect before it. Values are carried in write
   order: a packet never carries an older write's value than the packet
@@ -513,9 +519,13 @@ signals from the fall.
    * - ``drain_valid``, ``drain_data``
      - ``drain_valid`` low at once when ``noc_rst_n`` falls. No packet after
        release until the core sends one.
-     - A packet in flight is completed to its full length. Each of its
-       remaining flits is either its true data or all zeros. No further
-       packet until the core sends one.
+     - Flits, a new packet's header included, can still leave until the NoC
+       side has seen the core reset, at most 8 ``noc_clk`` cycles after
+       ``rst_n`` falls. A packet cut there stays open until the core domain
+       has left reset and the release handshake has completed, after
+       ``mbist_done`` when BIST runs, and is then completed to its full
+       length, each remaining flit either its true data or all zeros. No
+       further packet until the core sends one.
    * - ``drain_credit``
      - Ignored up to the block's release edge R and counted from edge R+1
        (rule C5). The count restarts at 0.
@@ -539,6 +549,10 @@ during a core reset alone it discards flits as follows:
   after the handshake.
 * The first header that arrives after the handshake starts the first packet
   that the core sees.
+
+After ``rst_n`` alone, a header that arrives 16 cycles of each clock or more
+after ``rst_n`` rises, or that long after ``mbist_done`` when BIST runs, is
+taken.
 
 The router may spend every credit it holds during the reset. Every flushed
 or discarded flit has its credit returned (rule C6), but only after the core
@@ -714,8 +728,10 @@ the same result either way, apart from timing.
      - Cannot meet. A slot is allocated to a fill only after its drain has
        read it.
    * - Drain read and update read of one bank in one cycle
-     - The update reads first and the drain read is delayed. Seen at the
-       ports only as a lower drain rate.
+     - The update reads first, and the drain read waits for a cycle in which
+       no update of its bank issues, so updates to that bank in every cycle
+       hold the drain until they pause. Seen at the ports only as a lower
+       drain rate.
    * - Fill write and write-back of one bank at one edge
      - The write-back goes first and the fill write is delayed. Seen at the
        ports only as a lower fill rate and later credits.
@@ -766,8 +782,8 @@ the same result either way, apart from timing.
        is discarded through its last flit, with its credits returned
        (section 5.2)
    * - Drain packet against a core reset
-     - Completed to its full length. Whether each remaining flit carries its
-       data or zeros is free (section 5.1).
+     - Completed to its full length once the link reopens. Whether each
+       remaining flit carries its data or zeros is free (section 5.1).
    * - Credit pulse against a core reset
      - Never lost (rule C7)
    * - Update transfer against ``noc_rst_n``
@@ -799,7 +815,8 @@ section 11. At the ports a run looks as follows:
 3. Both stay high until the next reset of either pin.
 4. The block then runs normally, as it would after the reset without BIST.
    It grants or returns its fill credits (section 5.1) and raises
-   ``upd_ready``. The buffer is empty.
+   ``upd_ready`` no later than 16 ``clk`` cycles after ``mbist_done``. The
+   buffer is empty.
 
 The results read as follows.
 
