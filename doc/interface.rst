@@ -352,22 +352,26 @@ The kind decides the packet's length and effect.
    * - 2
      - fill from data
      - 2 x rows
-     - Allocates one slot per row at ``tail``, once enough slots are free,
-       and writes the rows into them in order
+     - Allocates one slot per row at ``tail``, a row at a time, and writes
+       the rows into them in order
    * - 3
      - fill with zeros
      - 0
-     - Allocates one slot per row at ``tail``, once enough slots are free,
-       and writes zero rows into them
+     - Allocates one slot per row at ``tail``, a row at a time, and writes
+       zero rows into them
    * - other
      - ignored header
      - 0
      - None
 
-Packets take effect in the order in which they arrive. A fill packet that
-waits for free slots, or a configuration write that is held (section 6),
-holds every packet behind it. Each filled row becomes resident, and visible
-to updates, in order. The longest packet is a fill of 256 rows, 513 flits.
+Packets take effect in the order in which they arrive. A fill packet never
+waits for room as a whole. Each row waits only until its own slot is free,
+so a packet can complete one tile and continue into the slots that the drain
+of an earlier tile frees. While slots are free the fill link runs at its
+full rate. A fill row that waits for its slot, or a configuration write
+that is held (section 6), holds every packet behind it. Each filled row
+becomes resident, and visible to updates, in order. The longest packet is a
+fill of 256 rows, 513 flits.
 
 4.3 Drain packets
 -----------------
@@ -621,9 +625,9 @@ all four pointers return to 0.
 
 A ``SOURCE_ID`` write takes effect in the order of the fill stream, in the
 cycle in which the block takes its header, once every packet ahead of it
-has been taken. A fill that waits for free slots, or a held ``TILE_SHIFT``
-change, therefore delays it. It is never held for an empty buffer, and it
-holds nothing behind it.
+has been taken. A fill row that waits for its slot, or a held
+``TILE_SHIFT`` change, therefore delays it. It is never held for an empty
+buffer, and it holds nothing behind it.
 
 6.2 Architectural state
 -----------------------
@@ -709,8 +713,8 @@ the same result either way, apart from timing.
      - Waits until the fill has written the slot, then adds to the fill
        data.
    * - Update to a slot that is not yet allocated
-     - Waits until a later fill packet allocates and fills it. Waits forever
-       if none does.
+     - Waits until a fill packet allocates and fills it. Waits forever if
+       none does.
    * - Shrink against updates still in the pipeline
      - The drain packet contains every update accepted before the shrink.
        The drain starts only after their write-backs.
