@@ -54,7 +54,8 @@ MODEL_PREVIOUS :=
 # Design as specified
 # ----------------------------------------------------------------------------
 
-$(eval $(call model_run,messages,psb_messages,,$(MODEL_PASS)))
+$(eval $(call model_run,messages,psb_messages,RESET_BUDGET=0,$(MODEL_PASS)))
+$(eval $(call model_run,messages_reset,psb_messages,RESET_LEAST=1,$(MODEL_PASS)))
 $(eval $(call model_run,pipeline,psb_pipeline,,$(MODEL_PASS)))
 $(eval $(call model_run,pipeline_lanes4,psb_pipeline,LANES=4,$(MODEL_PASS)))
 
@@ -82,6 +83,7 @@ $(eval $(call model_run,shrink_unfilled,psb_messages,SHRINK_WAITS_FILL=false,eve
 $(eval $(call model_run,config_not_empty,psb_messages,CONFIG_WAITS_EMPTY=false,every slot in exactly one region))
 $(eval $(call model_run,config_after_lookahead,psb_messages,CONFIG_AFTER_LOOKAHEAD=false,deadlock))
 $(eval $(call model_run,partial_tiles,psb_messages,WHOLE_TILE_PACKETS=false,deadlock))
+$(eval $(call model_run,whole_packet_allocation,psb_messages,ALLOCATE_BY_ROW=false,deadlock))
 
 $(eval $(call model_run,hold3,psb_pipeline,HOLD_WINDOW=3,update read misses an earlier update))
 $(eval $(call model_run,no_stage9_forward,psb_pipeline,FORWARD_STAGE9=false,update read misses an earlier update))

@@ -10,6 +10,7 @@ const
   SLOTS          : 4;
   MAX_SHIFT      : 1;
   MAX_ROWS       : 2;
+  PACKET_ROWS    : 2;
   SHIFT_RESET    : 1;
   FLITS_PER_ROW  : 2;
   FILL_DEPTH     : 2;
@@ -18,6 +19,7 @@ const
   JOB_DEPTH      : 2;
   PIPE_DEPTH     : 2;
   RESET_BUDGET   : 1;
+  RESET_LEAST    : 0;
 
   -- design rules, each correct at true
   DISCARD_EARLY_HEADERS : true;
@@ -26,6 +28,7 @@ const
   SHRINK_WAITS_FILL     : true;
   CONFIG_WAITS_EMPTY    : true;
   CREDITS_AFTER_LINK_UP : true;
+  ALLOCATE_BY_ROW       : true;
 
   -- usage rules of the array and router, correct at true
   CONFIG_AFTER_LOOKAHEAD : true;
@@ -41,19 +44,20 @@ type
   shift_t       : 0..MAX_SHIFT;
   rows_t        : 1..MAX_ROWS;
   row_t         : 0..MAX_ROWS-1;
+  packet_rows_t : 1..PACKET_ROWS;
   half_t        : 0..FLITS_PER_ROW-1;
   lag_t         : 0..PIPE_DEPTH;
-  flits_t       : 0..FLITS_PER_ROW*MAX_ROWS;
+  flits_t       : 0..FLITS_PER_ROW*PACKET_ROWS;
   fill_count_t  : 0..FILL_DEPTH;
   drain_count_t : 0..DRAIN_DEPTH;
   credit_t      : 0..ROUTER_DEPTH;
-  open_t        : -1..SLOTS;
+  open_t        : -MAX_ROWS..SLOTS+PACKET_ROWS-1;
 
   fill_kind_t : enum { CONFIG_HEADER, DATA_HEADER, ZERO_HEADER, OTHER_HEADER, FILL_DATA };
 
   fill_flit_t : record
     kind  : fill_kind_t;
-    rows  : rows_t;
+    rows  : packet_rows_t;
     shift : shift_t;
   end;
 
@@ -88,7 +92,8 @@ type
 
 -- The slot manager is held relative to free: head, filled and tail are the
 -- distances from free, and row contents are indexed the same way. Only the
--- phase of free within a tile is kept, for the tile alignment of head.
+-- phase of free within a tile of the current size is kept, for the tile
+-- alignment of head.
 
 var
   -- router, fill side
@@ -112,7 +117,7 @@ var
 
   -- parser and configuration
   parser            : parser_t;
-  parser_rows       : 0..MAX_ROWS;
+  parser_rows       : 0..PACKET_ROWS;
   parser_half       : half_t;
   tile_shift        : shift_t;
 
@@ -153,10 +158,10 @@ var
   -- what the array and router know
   env_synced        : boolean;
   router_shift      : shift_t;
-  tiles_open        : open_t;
+  rows_open         : open_t;
   config_due        : boolean;
   config_shift      : shift_t;
-  lookahead_sent    : boolean;
+  rows_ahead        : 0..MAX_ROWS;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -245,6 +250,17 @@ begin
   undefine drain_fifo[drain_count];
 end;
 
+-- Slots are allocated in order from tail while the packet being parsed has
+-- rows without a slot. The model allocates in the step that makes room, at
+-- the header or the drain read, because a later allocation only delays what
+-- the slot enables.
+procedure allocate_rows();
+begin
+  while tail < SLOTS & tail < filled + parser_rows do
+    tail := tail + 1;
+  endwhile;
+end;
+
 procedure free_row();
 begin
   for i : 0..SLOTS-2 do
@@ -262,7 +278,9 @@ begin
   head := head - 1;
   filled := filled - 1;
   tail := tail - 1;
-  free_phase := (free_phase + 1) % MAX_ROWS;
+  free_phase := (free_phase + 1) % tile_rows(tile_shift);
+
+  allocate_rows();
 end;
 
 procedure clear_core();
@@ -291,7 +309,7 @@ end;
 -- Start: NoC reset released, fill credits not yet granted
 -- ----------------------------------------------------------------------------
 
-ruleset budget : 0..RESET_BUDGET do
+ruleset budget : RESET_LEAST..RESET_BUDGET do
 startstate "after noc reset"
   router_credits := 0;
   router_flits_left := 0;
@@ -316,10 +334,10 @@ startstate "after noc reset"
   router_padded := false;
   env_synced := true;
   router_shift := SHIFT_RESET;
-  tiles_open := 0;
+  rows_open := 0;
   config_due := false;
   undefine config_shift;
-  lookahead_sent := false;
+  rows_ahead := 0;
 end;
 end;
 
@@ -367,22 +385,22 @@ end;
 -- Router: fill packets against credits
 -- ----------------------------------------------------------------------------
 
--- Each fill packet is one whole tile while the sources are in step. A packet
--- that crosses a tile boundary can wait for space that only a later shrink
--- frees.
-ruleset zero : boolean do
-rule "router sends tile fill header"
+-- Packets start and end anywhere in a tile. A packet starts only while fewer
+-- than SLOTS rows sent are not yet shrunk, which bounds the model but still
+-- lets a packet reach past the free slots.
+ruleset zero : boolean; rows : packet_rows_t do
+rule "router sends fill header"
   env_synced & !config_due & router_flits_left = 0 & router_credits > 0
-  & tiles_open < SLOTS / tile_rows(router_shift)
+  & rows_open < SLOTS
 ==>
 var flit : fill_flit_t;
 begin
   undefine flit;
   if zero then flit.kind := ZERO_HEADER; else flit.kind := DATA_HEADER; endif;
-  flit.rows := tile_rows(router_shift);
+  flit.rows := rows;
   router_flits_left := data_flits(flit);
-  tiles_open := tiles_open + 1;
-  lookahead_sent := false;
+  rows_open := rows_open + rows;
+  if rows_ahead > rows then rows_ahead := rows_ahead - rows; else rows_ahead := 0; endif;
   noc_receive_fill(flit);
 end;
 end;
@@ -405,7 +423,7 @@ end;
 -- survive. It sends whole tiles of the reset size and repeats the reset value
 -- of TILE_SHIFT, because rows that do not form whole tiles hold a change of
 -- TILE_SHIFT for ever.
-ruleset kind : fill_kind_t; rows : rows_t; shift : shift_t do
+ruleset kind : fill_kind_t; rows : packet_rows_t; shift : shift_t do
 rule "router sends header after core reset"
   !env_synced & kind != FILL_DATA & router_flits_left = 0 & router_credits > 0
   & (kind = DATA_HEADER | kind = ZERO_HEADER | rows = 1)
@@ -452,10 +470,10 @@ begin
   -- the array restarts with the core, the router does not know
   env_synced := false;
   undefine router_shift;
-  undefine tiles_open;
+  undefine rows_open;
   config_due := false;
   undefine config_shift;
-  lookahead_sent := false;
+  rows_ahead := 0;
 end;
 
 rule "NoC side sees core reset"
@@ -506,6 +524,7 @@ end;
 
 rule "parser takes fill flit"
   core_link_up & fill_count > 0 & parser != PARSE_ZERO
+  & (parser = PARSE_DATA -> filled < tail)
 ==>
 var
   flit : fill_flit_t;
@@ -529,10 +548,10 @@ begin
         pop_fill();
       endif;
     case DATA_HEADER, ZERO_HEADER:
-      if tail + flit.rows <= SLOTS then
-        tail := tail + flit.rows;
+      if ALLOCATE_BY_ROW | tail + flit.rows <= SLOTS then
         parser_rows := flit.rows;
         parser_half := 0;
+        if ALLOCATE_BY_ROW then allocate_rows(); else tail := tail + flit.rows; endif;
         if flit.kind = DATA_HEADER then parser := PARSE_DATA; else parser := PARSE_ZERO; endif;
         pop_fill();
       endif;
@@ -545,7 +564,6 @@ begin
     if parser_half < FLITS_PER_ROW - 1 then
       parser_half := parser_half + 1;
     else
-      assert filled < tail "fill row outside the allocated slots";
       lag[filled] := 0;
       filled := filled + 1;
       parser_half := 0;
@@ -556,10 +574,9 @@ begin
 end;
 
 rule "parser writes zero row"
-  parser = PARSE_ZERO
+  parser = PARSE_ZERO & filled < tail
 ==>
 begin
-  assert filled < tail "fill row outside the allocated slots";
   lag[filled] := 0;
   filled := filled + 1;
   parser_rows := parser_rows - 1;
@@ -570,11 +587,13 @@ end;
 -- Array: transfers on the update link
 -- ----------------------------------------------------------------------------
 
--- A configuration write is decided only when every tile sent so far has been
--- shrunk and no update has gone out for a tile of the old size not yet sent.
+-- A configuration write is decided only when every row sent so far has been
+-- shrunk, so the packets before it end on a tile boundary, and no update has
+-- gone out for a row of the old tile size not yet sent. rows_ahead counts the
+-- rows still to be sent before the furthest such row.
 ruleset shift : shift_t do
 rule "system decides configuration write"
-  env_synced & !config_due & tiles_open = 0 & (!lookahead_sent | !CONFIG_AFTER_LOOKAHEAD)
+  env_synced & !config_due & rows_open = 0 & (rows_ahead = 0 | !CONFIG_AFTER_LOOKAHEAD)
 ==>
 begin
   config_due := true;
@@ -583,23 +602,23 @@ end;
 end;
 
 -- While in step with the router the array runs at most one tile ahead of the
--- fill packets sent. After a core reset it only shrinks, and updates rows that
+-- rows sent. After a core reset it only shrinks, and updates rows that
 -- are already allocated.
 ruleset op : op_t; offset : index_t do
 rule "array sends transfer"
   !waiting.valid & core_phase != CORE_RESET
   & (op = OP_UPDATE | op = OP_UPDATE_SHRINK | offset = 0)
   & (env_synced ->
-       ((op = OP_UPDATE | op = OP_UPDATE_SHRINK) -> offset < (tiles_open + 1) * open_tile_rows())
-       & ((op = OP_SHRINK | op = OP_UPDATE_SHRINK) -> tiles_open >= 0))
+       ((op = OP_UPDATE | op = OP_UPDATE_SHRINK) -> offset < rows_open + open_tile_rows())
+       & ((op = OP_SHRINK | op = OP_UPDATE_SHRINK) -> rows_open >= 0))
   & (!env_synced -> ((op = OP_UPDATE | op = OP_UPDATE_SHRINK) -> offset + head < tail))
 ==>
 begin
   if env_synced & (op = OP_UPDATE | op = OP_UPDATE_SHRINK) then
-    if offset >= tiles_open * open_tile_rows() then lookahead_sent := true; endif;
+    if offset - rows_open + 1 > rows_ahead then rows_ahead := offset - rows_open + 1; endif;
   endif;
   if env_synced & (op = OP_SHRINK | op = OP_UPDATE_SHRINK) then
-    tiles_open := tiles_open - 1;
+    rows_open := rows_open - open_tile_rows();
   endif;
 
   waiting.valid := true;
