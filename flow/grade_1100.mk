@@ -7,16 +7,22 @@
 # after the levels, so that the layout scripts find the slice's views there.
 # Its settings files source the release's and change only what they list,
 # and the release's own files and stages are never touched.
-# A variant of the grade (release 2.1, GRADE_VARIANT=spare) is built by the
-# same rules under a root, level names, settings and sign-off names that
-# carry its suffix. It shares the grade's patched sources.
+# A variant of the grade (release 2.1, GRADE_VARIANT=spare, and release
+# 2.0.1, GRADE_VARIANT=alloc) is built by the same rules under a root, level
+# names, settings and sign-off names that carry its suffix. Release 2.1
+# shares the grade's patched sources. Release 2.0.1 has its own, the
+# grade's with the fill allocation patches applied.
 GRADE_VARIANT   ?=
 GRADE_SUFFIX    := $(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
 GRADE_NAME      := 1100$(GRADE_SUFFIX)
 GRADE_ROOT      := $(BUILD)/grade_$(GRADE_NAME)
-GRADE_SRC_ROOT  := $(BUILD)/grade_1100
+GRADE_BASE_ROOT := $(BUILD)/grade_1100
+GRADE_BASE_SRC  := $(GRADE_BASE_ROOT)/src
+GRADE_SRC_ROOT  := $(if $(filter alloc,$(GRADE_VARIANT)),$(GRADE_ROOT),$(GRADE_BASE_ROOT))
 GRADE_SRC       := $(GRADE_SRC_ROOT)/src
 GRADE_PATCHES   := eco/rtl.patch eco/bench.patch eco/model.patch grade_1100/bench.patch grade_1100/clock.patch
+ALLOC_PATCHES   := eco/fill_alloc.patch eco/fill_alloc_bench.patch
+GRADE_DESIGN    := designs/kiskadee_psb_$(if $(filter alloc,$(GRADE_VARIANT)),$(GRADE_NAME),1100).json
 GRADE_SLICE_DIR := $(GRADE_ROOT)/psb_slice
 GRADE_TOP_DIR   := $(GRADE_ROOT)/kiskadee_psb
 GRADE_SLICE_SDC := constraints/psb_slice_1100.func.sdc
@@ -29,19 +35,37 @@ GRADE_SIGNOFF   := $(BUILD)/signoff
 # ----------------------------------------------------------------------------
 
 # rtl/ and tb/ with release 1.1's patches, then the grade's bench patch
-$(GRADE_SRC_ROOT)/src.stamp: FORCE
-	@mkdir -p $(GRADE_SRC_ROOT)
+$(GRADE_BASE_ROOT)/src.stamp: FORCE
+	@mkdir -p $(GRADE_BASE_ROOT)
 	@$(STAMP) $@ $(ECO_BASE) $(GRADE_PATCHES)
 
-$(GRADE_SRC)/done: $(GRADE_SRC_ROOT)/src.stamp
+$(GRADE_BASE_SRC)/done: $(GRADE_BASE_ROOT)/src.stamp
+	rm -rf $(GRADE_BASE_SRC)
+	mkdir -p $(GRADE_BASE_SRC)
+	cp -r rtl tb $(GRADE_BASE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	    echo "grade: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(GRADE_BASE_SRC) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# Release 2.0.1: a copy of the grade's sources with the fill allocation
+# patches, the RTL's and the bench's
+ifeq ($(GRADE_VARIANT),alloc)
+$(GRADE_SRC_ROOT)/src.stamp: FORCE
+	@mkdir -p $(GRADE_SRC_ROOT)
+	@$(STAMP) $@ $(ECO_BASE) $(GRADE_PATCHES) $(ALLOC_PATCHES)
+
+$(GRADE_SRC)/done: $(GRADE_SRC_ROOT)/src.stamp $(GRADE_BASE_SRC)/done
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	@for patch in $(GRADE_PATCHES); do \
+	cp -r $(GRADE_BASE_SRC)/rtl $(GRADE_BASE_SRC)/tb $(GRADE_SRC)/
+	@for patch in $(ALLOC_PATCHES); do \
 	    echo "grade: applying $$patch"; \
 	    patch -p1 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+endif
 
 GRADE_SLICE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SLICE_RTL))
 GRADE_TOP_RTL   = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
@@ -51,10 +75,10 @@ grade-sources: $(GRADE_SRC)/done
 
 # The bench's twelve runs at the grade's period
 grade-bench: grade-sources $(GRADE_ROOT)/bench/runs.txt
-	$(MAKE) --no-print-directory bench BENCH_DESIGN=designs/kiskadee_psb_1100.json \
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(GRADE_DESIGN) \
 	    BENCH_BUILD=$(GRADE_ROOT)/bench BENCH_RUNS=$(GRADE_ROOT)/bench/runs.txt BENCH_PERIOD=$(GRADE_PERIOD)
 
-$(GRADE_ROOT)/bench/runs.txt: designs/kiskadee_psb_1100.json
+$(GRADE_ROOT)/bench/runs.txt: $(GRADE_DESIGN)
 	@mkdir -p $(@D)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$<'))['bench']['plusargs']))" > $@
 
@@ -119,6 +143,11 @@ GRADE_AFTER_SCRIPT_10_cts := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_tri
 GRADE_AFTER_TOOLS_10_cts  := $(if $(filter spare,$(GRADE_VARIANT)),flow/tree_trim.tcl)
 GRADE_AFTER_SCRIPT_12_route_top := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares_route.tcl)
 GRADE_AFTER_TOOLS_12_route_top  := $(if $(filter spare,$(GRADE_VARIANT)),flow/spares_route.tcl)
+
+# Release 2.0.1 delays its top's NoC tree to release 2.0's insertion once
+# the tree is built, since the die balances its NoC registers to it.
+GRADE_AFTER_SCRIPT_10_cts_top := $(if $(filter alloc,$(GRADE_VARIANT)),flow/noc_tree_trim.tcl)
+GRADE_AFTER_TOOLS_10_cts_top  := $(if $(filter alloc,$(GRADE_VARIANT)),flow/noc_tree_trim.tcl)
 
 # The top's stages up to its routed and extracted database lie in a folder
 # of their own. Its hold repair then writes the top's final folder.
@@ -400,3 +429,17 @@ repair-listing-1100-check:
 
 grade-own-checks-spare:
 	$(MAKE) --no-print-directory grade-own-checks GRADE_VARIANT=spare
+
+# ----------------------------------------------------------------------------
+# Release 2.0.1
+# ----------------------------------------------------------------------------
+
+# Release 2.0.1 is the grade with its fill allocation mended, laid out again
+# under the variant's names in the same way: make signoff-1100-alloc,
+# final-top-1100-alloc.
+.PHONY: grade-own-checks-alloc
+%-1100-alloc:
+	$(MAKE) --no-print-directory $*-1100 GRADE_VARIANT=alloc
+
+grade-own-checks-alloc:
+	$(MAKE) --no-print-directory grade-own-checks GRADE_VARIANT=alloc

@@ -179,7 +179,7 @@ $(GRADE_LANES4_BUILD)/$(GRADE_SRC)/rtl/%.sv: $(GRADE_SRC)/rtl/%.sv
 	@if [ "$$(diff $< $@ | grep -c '^>')" != 1 ]; then echo "$<: no single LANES default of 8"; rm -f $@; exit 1; fi
 
 bench-lanes4-1100: grade-sources $(GRADE_ROOT)/bench/runs.txt
-	$(MAKE) --no-print-directory bench-lanes4 BENCH_DESIGN=designs/kiskadee_psb_1100.json BENCH_PERIOD=$(GRADE_PERIOD) \
+	$(MAKE) --no-print-directory bench-lanes4 BENCH_DESIGN=$(GRADE_DESIGN) BENCH_PERIOD=$(GRADE_PERIOD) \
 	    LANES4_BUILD=$(GRADE_LANES4_BUILD) LANES4_SOURCES="$(GRADE_LANES4_SOURCES)" \
 	    LANES4_RUNS=$(GRADE_ROOT)/bench/runs.txt LANES4_SPACING=
 
@@ -249,6 +249,59 @@ check-dropin-cases: $(DROPIN_RELEASE_BUILD)
 	$(foreach case,$(DROPIN_CASES),$(call expect_failure,$(case),dropin-case-$(case))$(newline))
 
 # ----------------------------------------------------------------------------
+# Fill allocation cases (release 2.0.1)
+# ----------------------------------------------------------------------------
+
+# Each case applies the patches that it lists to a copy of the grade's
+# sources and runs its bench runs at eight lanes and, on copies of the top
+# and slice whose LANES default is 4, at four. At each lane count the bench
+# must fail on every line of the case's expect file. The case of the
+# release before the mend takes the bench patch alone.
+ALLOC_CASES      = $(patsubst tests/cases/%/expect,%,$(sort $(wildcard tests/cases/alloc_*/expect)))
+ALLOC_CASE_DIR   = $(GRADE_CHECK_DIR)/alloc_cases
+ALLOC_CASE_RTL   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+ALLOC_CASE_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
+ALLOC_LANES4     = rtl/top/kiskadee_psb.sv rtl/slice/psb_slice.sv
+
+.PHONY: check-alloc-cases
+check-alloc-cases: $(GRADE_BASE_SRC)/done
+	@if [ -z "$(ALLOC_CASES)" ]; then echo "check-alloc-cases: no case found"; exit 1; fi
+	@status=0; \
+	for case in $(ALLOC_CASES); do \
+	    build=$(ALLOC_CASE_DIR)/$$case; src=$$build/src; \
+	    rm -rf $$build && mkdir -p $$src && cp -r $(GRADE_BASE_SRC)/rtl $(GRADE_BASE_SRC)/tb $$src/ || { status=1; continue; }; \
+	    for patch in $$(cat tests/cases/$$case/patches); do \
+	        patch -s -p1 -d $$src < $$patch || { echo "$$case: $$patch does not apply"; status=1; continue 2; }; \
+	    done; \
+	    rtl8="$(patsubst $(GRADE_SRC)/%,$$src/%,$(ALLOC_CASE_RTL))"; rtl4="$$rtl8"; \
+	    for file in $(ALLOC_LANES4); do \
+	        mkdir -p $$(dirname $$build/lanes4/$$file); \
+	        sed 's/^\( *parameter int LANES *= *\)8\>/\14/' $$src/$$file > $$build/lanes4/$$file; \
+	        if [ "$$(diff $$src/$$file $$build/lanes4/$$file | grep -c '^>')" != 1 ]; then \
+	            echo "$$case: $$file has no single LANES default of 8"; status=1; continue 2; fi; \
+	        rtl4=$$(echo "$$rtl4" | sed "s#$$src/$$file#$$build/lanes4/$$file#"); \
+	    done; \
+	    files="$(patsubst $(GRADE_SRC)/%,$$src/%,$(ALLOC_CASE_FILES))"; \
+	    for lanes in 8 4; do \
+	        if [ $$lanes = 8 ]; then rtl="$$rtl8"; probe=""; more=""; \
+	        else rtl="$$rtl4"; probe="$$src/tb/lanes4/psb_lanes_probe.sv"; more="+lanes=4"; fi; \
+	        log=$$build/lanes$$lanes.log; \
+	        if $(MAKE) --no-print-directory bench BENCH_BUILD=$$build/bench$$lanes BENCH_RUNS=tests/cases/$$case/runs.txt \
+	             BENCH_RTL="$$rtl" BENCH_FILES="$$files $$probe" BENCH_PLUSARGS="$$more" BENCH_PERIOD=$(GRADE_PERIOD) \
+	             > $$log 2>&1; then \
+	            echo "$$case: the bench passed at $$lanes lanes"; status=1; continue; \
+	        fi; \
+	        missing=0; \
+	        while IFS= read -r line; do \
+	            [ -z "$$line" ] && continue; \
+	            grep -qE -e "$$line" $$log || { echo "$$case: no line matching '$$line' at $$lanes lanes"; missing=1; }; \
+	        done < tests/cases/$$case/expect; \
+	        if [ $$missing = 1 ]; then tail -n 20 $$log; status=1; continue; fi; \
+	        echo "$$case: failed as it must at $$lanes lanes:"; grep -E -f tests/cases/$$case/expect $$log | sed 's/^/    /'; \
+	    done; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
@@ -261,6 +314,10 @@ GRADE_OWN_CHECKS = scan-sim-slice-1100 scan-sim-top-1100 xcheck-slice-1100 xchec
 # tree against release 1.0's and the top's views before routing, with cases
 GRADE_OWN_CHECKS += $(if $(filter spare,$(GRADE_VARIANT)),check-spares-slice-1100-spare check-spares-top-1100-spare \
                     check-spares-cases check-tree-slice-1100 check-tree-cases check-dropin-early-1100)
+
+# Release 2.0.1 adds the bench on the release before the mend, which must
+# fail on both cases of the fill allocation test at both lane counts
+GRADE_OWN_CHECKS += $(if $(filter alloc,$(GRADE_VARIANT)),check-alloc-cases)
 
 grade-own-checks:
 	@failed=""; \

@@ -12,6 +12,7 @@ HANDOFF_TOP_1.0 := kiskadee_psb
 HANDOFF_TOP_1.1 := kiskadee_psb_eco
 HANDOFF_TOP_2.0 := kiskadee_psb
 HANDOFF_TOP_2.1 := kiskadee_psb
+HANDOFF_TOP_2.0.1 := kiskadee_psb
 
 # Release 2.0 is the 1.1 GHz grade, with both levels built anew under a root
 # of their own. Its settings, func constraints and sign-off reports carry the
@@ -26,6 +27,13 @@ HANDOFF_ROOT_2.1       := $(BUILD)/grade_1100_spare
 HANDOFF_SUFFIX_2.1     := _1100_spare
 HANDOFF_SDC_SUFFIX_2.1 := _1100
 HANDOFF_SPARES_2.1     := spare_map.tsv near_critical_ends.tsv
+
+# Release 2.0.1 is release 2.0 with its fill allocation mended, laid out
+# again. Its settings and sign-off reports carry a suffix of their own, and
+# it keeps release 2.0's constraints.
+HANDOFF_ROOT_2.0.1       := $(BUILD)/grade_1100_alloc
+HANDOFF_SUFFIX_2.0.1     := _1100_alloc
+HANDOFF_SDC_SUFFIX_2.0.1 := _1100
 
 HANDOFF_TOP        := $(or $(HANDOFF_TOP_$(HANDOFF_RELEASE)),$(error no top folder is set for release $(HANDOFF_RELEASE)))
 HANDOFF_ROOT       := $(or $(HANDOFF_ROOT_$(HANDOFF_RELEASE)),$(BUILD))
