@@ -754,3 +754,67 @@ Section 19 of the specification gives the release.
        macros take ``noc_clk``.
      - Stitch: longest hop 141.0 um; shift simulation of all 16 chains
        (run R39)
+
+5 Fill allocation (release 2.0.1)
+=================================
+
+The change of the fill parser's allocation (release 2.0.1, specification
+section 20) was reviewed once, after its RTL patch and before its layout,
+by reading the specification's pointer, state and packet sections, the
+interface's fill packet and request sections, and the patched parser and
+slot manager in full. Cases were worked by hand and in a bench of the spine,
+the slot manager and slice models of the review's own, with every drain
+flit compared and every assertion on: half-tile packets followed by
+packets of 256 rows at every ``TILE_SHIFT`` from 0 to 7, random streams of
+packets of 1 to 256 rows starting inside tiles, zero fills, updates sent
+ahead to offset 255, configuration and ``SOURCE_ID`` writes, drain and fill
+back-pressure, and a core reset with rows allocated and not written, at
+both lane counts. That bench is not kept in the project. The review found no fault in the function and four minor
+findings, F1 to F4. It found the old hang gone, the least time from a drain
+read's issue to the next fill write of its slot unchanged at two cycles in
+every run, including the header's own cycle and zero fills at a full
+buffer, and the fill rates unchanged: 128 zero rows in 128 cycles and 128
+data rows in 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - F1
+     - The assertion that an allocation has room restated the term that
+       makes it, so it could never fail, and nothing tied the parser's
+       counts to ``tail``.
+     - minor
+     - The assertion is replaced by one that the rows allocated and not
+       written are the slots from the write slot to ``tail``, and that no
+       more rows are allocated than written.
+     - The case check's mutant of one row too few fails on it at both lane
+       counts (run R40)
+   * - F2
+     - The core unit bench read the parser's old ``fits`` term and no
+       longer compiled on the patched RTL.
+     - minor
+     - The bench patch counts a fill row that waits for its slot instead.
+     - The unit bench compiles and runs on release 2.0.1's copy at both
+       lane counts (run R40)
+   * - F3
+     - The variant's sources listed the bench patch before it existed, so
+       a clean build stopped at the patch step.
+     - minor
+     - The patch is part of the release.
+     - The landing checks build release 2.0.1's sources from a clean
+       checkout (run R40)
+   * - F4
+     - The specification derived the fill's write order from the allocation
+       alone, where it rests on the two pipeline delays.
+     - minor
+     - Section 7.1 gives the reason: a slot freed at a drain read's issue is
+       written at the fifth edge after it at the earliest, and the read
+       samples the macro at the third (second at four lanes).
+     - The review's own bench, which the project does not keep: two
+       cycles from read issue to fill write issue at least, in every run

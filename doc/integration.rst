@@ -416,9 +416,9 @@ earliest and 22 ps at the latest ``clk`` register at SS.
 1.3 Later releases
 ------------------
 
-``make handoff HANDOFF_RELEASE=1.1``, ``2.0`` or ``2.1`` writes the
-folder of a later release with the same file names, constraints by mode and
-corner, checks and manifest as release 1.0. Release 1.0 rebuilds both
+``make handoff HANDOFF_RELEASE=1.1``, ``2.0``, ``2.1`` or ``2.0.1``
+writes the folder of a later release with the same file names, constraints
+by mode and corner, checks and manifest as release 1.0. Release 1.0 rebuilds both
 levels in the target, and release 1.1 the slice that it shares with release
 1.0. A later release takes the files of its own folders as they stand, and
 the target stops if one is missing or if a level's sign-off report is not a
@@ -457,6 +457,13 @@ the folders and inputs of each release. Every release reads
        ``build/signoff/kiskadee_psb_1100_spare``
      - ``LEVEL_1100.func.sdc``, ``LEVEL_1100_spare.cfg.tcl``
      - ``build/handoff-2.1``
+   * - 2.0.1
+     - ``build/grade_1100_alloc/psb_slice``,
+       ``build/grade_1100_alloc/kiskadee_psb``
+     - ``build/signoff/psb_slice_1100_alloc``,
+       ``build/signoff/kiskadee_psb_1100_alloc``
+     - ``LEVEL_1100.func.sdc``, ``LEVEL_1100_alloc.cfg.tcl``
+     - ``build/handoff-2.0.1``
 
 Release 1.1 is an ECO of the top alone, with release 1.0's slice and
 constraints. Its folder was built in run R31 (section 1).
@@ -709,6 +716,17 @@ keep to the rules below.
 * The array must send the shrink of every tile filled before a configuration
   write ahead of any update to a slot filled after it.
 
+Releases 1.0, 1.1, 2.0 and 2.1 take a fill header only once all of its
+rows fit, and can then also wait without end on a packet that completes a
+tile but reaches past the room that the tile's drain would free, and on an
+update sent ahead to a row of a packet that waits for room (Kiskadee-PSB
+Specification, Fill allocation). With those releases the router must also
+send every tile as a packet of its own, of exactly ``tile_rows`` rows. Each
+packet then fits once the tile that held its slots 256 rows earlier has
+drained, and a drain once started does not wait for the update link. This
+rule follows from the allocation rule by reasoning and was not simulated.
+Release 2.0.1 needs no such rule.
+
 10 Releases
 ===========
 
@@ -745,6 +763,20 @@ to 16.8 ps later than release 1.1's at SS, against the 10 ps that a die
 may count on, and release 2.1 is not signed off (run R39). A change after
 release 2.1 can be made in metal and via layers alone with the spares, as
 section 12 describes.
+
+Release 2.0.1 is release 2.0 with the fill allocation of the Kiskadee-PSB
+Specification, section Fill allocation: a fill packet takes its slots one
+row at a time as they come free, so the extra usage rule of section 9 for
+the earlier releases falls away. It is built by ``make
+signoff-1100-alloc``. Its ports, pins, outline, constraints, clock periods
+and slice are release 2.0's, and a die built for release 1.1 or 2.0 takes
+release 2.0.1's views in their place. Its views' insertion lies within
+10 ps of release 1.1's but for five figures: ``clk``'s earliest falling
+edge at SS and TT, late by up to 15.2 ps as in release 2.0, and
+``noc_clk``'s latest register at SS and TT, late by up to 13.6 ps (run
+R40). At the ports it differs from release 2.0 only in when fill headers
+are taken and fill credits return on streams that release 2.0 holds for
+want of room.
 
 11 Synchronizer mean time between failures
 ==========================================

@@ -66,8 +66,8 @@ The clock and reset ports are listed below.
      - NoC reset, active low, asynchronous, shared with the router's ends of
        both links
 
-The block is specified at these periods (``clk`` at 0.909 ns in releases 2.0
-and 2.1), at any phase between the two clocks.
+The block is specified at these periods (``clk`` at 0.909 ns in releases
+2.0, 2.0.1 and 2.1), at any phase between the two clocks.
 
 2.2 Update link
 ---------------
