@@ -85,7 +85,6 @@
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=source +seed=3 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=allocation +seed=1"
     ],

@@ -264,13 +264,6 @@
        fail($sformatf("unknown test %s", test_name));
      started = 1'b1;
    end
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
- +test=random +seed=1
- +test=random +seed=2
- +test=random +seed=3
-++test=allocation +seed=1
 --- a/tb/top_unit/psb_core_unit_tb.sv
 +++ b/tb/top_unit/psb_core_unit_tb.sv
 @@ -530,8 +530,9 @@
