@@ -37,6 +37,25 @@ kiskadee_psb_1100,setup_slack_ns,0.017639
 kiskadee_psb_1100,synth_cells,23133
 kiskadee_psb_1100,timed_endpoints,43326
 kiskadee_psb_1100,wire_length_um,933459
+kiskadee_psb_1100_alloc,bench_cycles,4709
+kiskadee_psb_1100_alloc,bench_lanes,8
+kiskadee_psb_1100_alloc,bench_rows_per_kcycle,1000
+kiskadee_psb_1100_alloc,bench_virus_end_ns,3375
+kiskadee_psb_1100_alloc,bench_virus_start_ns,1103
+kiskadee_psb_1100_alloc,cell_area_um2,7209.82
+kiskadee_psb_1100_alloc,core_area_um2,115919
+kiskadee_psb_1100_alloc,die_area_um2,116657
+kiskadee_psb_1100_alloc,excepted_endpoints,116
+kiskadee_psb_1100_alloc,exceptions,13
+kiskadee_psb_1100_alloc,hold_slack_ns,0.013333
+kiskadee_psb_1100_alloc,max_delays_ns,0.909
+kiskadee_psb_1100_alloc,period_ns,0.909
+kiskadee_psb_1100_alloc,power_mw,216.161
+kiskadee_psb_1100_alloc,row_rate,1000
+kiskadee_psb_1100_alloc,setup_slack_ns,0.019074
+kiskadee_psb_1100_alloc,synth_cells,23224
+kiskadee_psb_1100_alloc,timed_endpoints,43362
+kiskadee_psb_1100_alloc,wire_length_um,915229
 kiskadee_psb_1100_spare,bench_cycles,4709
 kiskadee_psb_1100_spare,bench_lanes,8
 kiskadee_psb_1100_spare,bench_rows_per_kcycle,1000
@@ -109,6 +128,23 @@ psb_slice_1100,setup_slack_ns,0.043133
 psb_slice_1100,synth_cells,14639
 psb_slice_1100,timed_endpoints,16044
 psb_slice_1100,wire_length_um,148905
+psb_slice_1100_alloc,bench_cycles,4709
+psb_slice_1100_alloc,bench_lanes,8
+psb_slice_1100_alloc,bench_rows_per_kcycle,1000
+psb_slice_1100_alloc,bench_virus_end_ns,3375
+psb_slice_1100_alloc,bench_virus_start_ns,1103
+psb_slice_1100_alloc,cell_area_um2,2767.62
+psb_slice_1100_alloc,core_area_um2,8181.09
+psb_slice_1100_alloc,die_area_um2,8396.99
+psb_slice_1100_alloc,excepted_endpoints,0
+psb_slice_1100_alloc,exceptions,2
+psb_slice_1100_alloc,hold_slack_ns,0.012401
+psb_slice_1100_alloc,period_ns,0.909
+psb_slice_1100_alloc,power_mw,37.9851
+psb_slice_1100_alloc,setup_slack_ns,0.043133
+psb_slice_1100_alloc,synth_cells,14639
+psb_slice_1100_alloc,timed_endpoints,16044
+psb_slice_1100_alloc,wire_length_um,148905
 psb_slice_1100_spare,bench_cycles,4709
 psb_slice_1100_spare,bench_lanes,8
 psb_slice_1100_spare,bench_rows_per_kcycle,1000
