@@ -58,4 +58,7 @@ R37    clean runs, grade, releases    a3b4057    final     +13.0     0         +
 R38    release 2.1, first builds      e039d6e    cts       n/a       n/a       n/a            n/a            n/a                8 + 61 to 78 clusters
 R39    release 2.1 closing run        4337f70    final     +26.3     0         +12.6 FF       n/a            0                  150,248 inst.
        release layouts rebuilt        b5b7a94    final     n/a       n/a       n/a            n/a            n/a                R31, R37 checksums
+R40    release 2.0.1, build A         d9a9f19    final     +19.7     0         +12.2 FF       n/a            0                  147,971 inst.
+       NoC tree trim, builds B to D   d9a9f19    final     n/a       n/a       n/a            n/a            n/a                148,275, 147,972 and 147,923 inst.
+       release 2.0.1 closing run      de63505    final     +19.1     0         +13.3 FF       n/a            0                  147,972 inst.
 =====  =============================  =========  ========  ========  ========  =============  =============  =================  ===============
