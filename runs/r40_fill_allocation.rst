@@ -201,3 +201,24 @@ first run, at commit 8f288d0, had failed the top's design check on a bench
 of 13 runs, where sign-off allows 12; the allocation run now takes the
 place of the second random run (commit de63505), and a first clean make
 at 8f288d0 was stopped for the same reason.
+
+After the two sign-off runs the same make fed the slice at the top's M7
+vias, drew the drop maps and ran release 2.0.1's own checks. Every one
+ended as it must but the drop-in check, whose five misses are those of
+build C (section 3): the shift simulation through all 16 top chains
+(23,008 flops) and 4 slice chains, the four-state reset checks, flat
+timing, channels, instances, SLVT, clock trees, the feed lists, the
+combined drop, the bench at four lanes (12 runs) and the drop-in cases.
+The drop-in check's reference, release 1.1's views, was built in the same
+make, and release 1.0's slice and top and release 1.1's top came out with
+R31's DEF checksums. When this record was written, the case check
+(``check-alloc-cases``) had ended as it must on seven of its ten runs
+(five cases at two lane counts) and was still running; the same check
+passed all ten in the development tree earlier on the same cases.
+
+``make handoff HANDOFF_RELEASE=2.0.1`` was then started in the same clone.
+When this record was written its constraints by mode and corner had given
+sign-off's slack to the picosecond at 20 of 20 mode and corner figures of
+both levels, and its view read-back and failing cases were still running.
+
+Not run: ``signoff run --release`` on release 2.0.1's levels.
