@@ -216,9 +216,16 @@ R31's DEF checksums. When this record was written, the case check
 (five cases at two lane counts) and was still running; the same check
 passed all ten in the development tree earlier on the same cases.
 
-``make handoff HANDOFF_RELEASE=2.0.1`` was then started in the same clone.
-When this record was written its constraints by mode and corner had given
-sign-off's slack to the picosecond at 20 of 20 mode and corner figures of
-both levels, and its view read-back and failing cases were still running.
+``make handoff HANDOFF_RELEASE=2.0.1`` was then run in the same clone,
+beside the case check, and exited 0 with 38 files (its manifest names
+the commit as modified, since ``--record`` had written
+runs/signoff.csv)::
+
+    handoff sign-off: psb_slice_1100_alloc PASS on build/grade_1100_alloc/psb_slice/final.def, 6 mode and corner figures
+    handoff sign-off: kiskadee_psb_1100_alloc PASS on build/grade_1100_alloc/kiskadee_psb/final.def, 6 mode and corner figures
+    handoff-sdc-check: all 12 SDCs give sign-off's slack within 1 ps
+    handoff-views-check: the top's views load and time every budgeted port at SS FF
+
+Its failing cases failed as they must.
 
 Not run: ``signoff run --release`` on release 2.0.1's levels.
